@@ -2,7 +2,8 @@
 kind = "block"
 kit = "asap7"
 
-# planned size about 50,000 cells; ceiling twice that
+# the specification estimated about 50,000 cells; the full RTL synthesizes to about
+# 120,000 at the smallest accepted filter size, within the bar of 1.5 times this setting
 cells = 100000
 
 [limits]
@@ -85,3 +86,9 @@ min = 1.0
 [[goal]]
 figure = "bench_max_record_cycles"
 max = 12500
+
+# outline: 53% utilization in a 1.5:1 core, from the routed area of the first full pass
+# (about 19,000 um2 of standard cells, 219 um2 of taps, 8,052 um2 of macros), with the core margin
+[[goal]]
+figure = "die_area_um2"
+max = 54000
