@@ -45,7 +45,27 @@ yosys read_slang {*}$slang_args {*}$files
 yosys hierarchy -check -top $top
 
 # generic synthesis
-yosys synth -top $top -flatten -run :fine -noabc -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+# the coarse section of synth is spelled out to pass -nowiden to memory, because
+# widened ports fold several words of a delay line into one row and the flops
+# then lose the word index that the RTL comparison pairs them by
+yosys synth -top $top -flatten -run :coarse
+yosys proc
+yosys check
+yosys flatten
+yosys opt_expr
+yosys opt_clean
+yosys check
+yosys opt -nodffe -nosdff
+yosys fsm
+yosys opt
+yosys wreduce
+yosys peepopt
+yosys opt_clean
+yosys alumacc
+yosys share
+yosys opt
+yosys memory -nomap -nowiden
+yosys opt_clean
 yosys synth -top $top -run fine: -noabc
 yosys opt -purge
 
