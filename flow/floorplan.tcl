@@ -272,9 +272,10 @@ foreach name $stream {
 }
 
 # west pins stay above the capture pair's column
-set west [concat core_clk core_rst_n apb_clk apb_presetn apb_psel apb_penable apb_pwrite \
+# scan_clk takes the lowest place, nearest the cap_clk mux on the south edge, since its branch to that mux is the longest
+set west [concat scan_clk core_clk core_rst_n apb_clk apb_presetn apb_psel apb_penable apb_pwrite \
     [port_names apb_paddr*] [port_names apb_pwdata*] [port_names apb_prdata*] apb_pready apb_pslverr apb_irq \
-    scan_clk scan_mode scan_en [port_names scan_in*] [port_names scan_out*]]
+    scan_mode scan_en [port_names scan_in*] [port_names scan_out*]]
 set first [expr {$core_margin + $south + $ram_height + $macro_halo + 2.0}]
 set step [expr {($core_margin + $core_height - 2.0 - $first) / ([llength $west] - 1)}]
 foreach name $west {

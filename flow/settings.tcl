@@ -37,8 +37,10 @@ set utilization_tolerance 0.02
 set aspect_ratio 1.5
 set core_margin 2.16
 set core_area_um2 0
-set growth_repair 0.10
-set growth_tree_hold 0.08
+# growth of the standard-cell area from the scan netlist to the routed block: run full_r5 grew 5.7% in all,
+# from about 18,000 um2 after scan to 19,024 um2 routed, which the two factors share
+set growth_repair 0.03
+set growth_tree_hold 0.026
 set south_band 0.06
 set macro_halo 1.08
 set pin_channel 8.64
