@@ -90,8 +90,8 @@
     "plusargs": [
       "+test=workload",
       "+test=cases",
-      "+test=step65",
-      "+test=extreme",
+      "+test=step65 +apb_period_ns=0.25",
+      "+test=extreme +cap_period_ns=0.8 +burst=32 +pause=12",
       "+test=backpressure +seed=1",
       "+test=backpressure +seed=2",
       "+test=control",

@@ -27,8 +27,6 @@ module wcp_tb;
   localparam logic [31:0] DONE = 32'h1;
   localparam logic [31:0] ABORT = 32'h2;
 
-  localparam real CAP_PERIOD = 1.6;
-  localparam real APB_PERIOD = 10.0;
   localparam real CORE_ORIGIN = 0.31;
   localparam real CAP_ORIGIN = 0.57;
   localparam real APB_ORIGIN = 2.0;
@@ -37,6 +35,8 @@ module wcp_tb;
   localparam int RECORD_LIMIT = 12500;
 
   real core_period = 0.8889;
+  real cap_period = 1.6;
+  real apb_period = 10.0;
 
   logic         core_clk = 1'b0;
   logic         core_rst_n = 1'b0;
@@ -97,8 +97,9 @@ module wcp_tb;
 
   initial begin
     longint half = 0;
+    void'($value$plusargs("cap_period_ns=%f", cap_period));
     forever begin
-      #(CAP_ORIGIN + half * CAP_PERIOD / 2.0 - $realtime);
+      #(CAP_ORIGIN + half * cap_period / 2.0 - $realtime);
       cap_clk = ~cap_clk;
       half++;
     end
@@ -106,8 +107,9 @@ module wcp_tb;
 
   initial begin
     longint half = 0;
+    void'($value$plusargs("apb_period_ns=%f", apb_period));
     forever begin
-      #(APB_ORIGIN + half * APB_PERIOD / 2.0 - $realtime);
+      #(APB_ORIGIN + half * apb_period / 2.0 - $realtime);
       apb_clk = ~apb_clk;
       half++;
     end
@@ -202,7 +204,8 @@ module wcp_tb;
   endtask
 
   // APB master
-  // a transfer starts at least 1 ns from an apb_clk edge and ends 2 ns after one, so back-to-back transfers need no idle cycle
+  // a transfer starts at least a tenth of a period after an apb_clk edge and a fifth before the next, and ends a fifth
+  // after one, so back-to-back transfers need no idle cycle
 
   real apb_free_at = -1.0;
   bit apb_dropped = 1'b0;
@@ -212,8 +215,10 @@ module wcp_tb;
   task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] data,
                             output logic [31:0] read_data, output bit refused);
     int waits = 0;
-    real phase = $realtime - APB_ORIGIN - APB_PERIOD * $floor(($realtime - APB_ORIGIN) / APB_PERIOD);
-    if ($realtime != apb_free_at && (phase < 1.0 || phase > 8.0)) #((phase < 1.0 ? 2.0 : 12.0) - phase);
+    real drive = 0.2 * apb_period;
+    real phase = $realtime - APB_ORIGIN - apb_period * $floor(($realtime - APB_ORIGIN) / apb_period);
+    if ($realtime != apb_free_at && (phase < 0.5 * drive || phase > 4.0 * drive))
+      #((phase < 0.5 * drive ? drive : apb_period + drive) - phase);
     apb_dropped = 1'b0;
     read_data = '0;
     refused = 1'b0;
@@ -223,7 +228,7 @@ module wcp_tb;
     apb_paddr = address;
     apb_pwdata = write ? data : read_fill_on ? read_fill : random_test(32'hFFFF_FFFF);
     @(posedge apb_clk);
-    #2;
+    #(drive);
     apb_penable = 1'b1;
     forever begin
       @(posedge apb_clk);
@@ -243,7 +248,7 @@ module wcp_tb;
       if (!write && refused && read_data !== '0)
         report_error($sformatf("read of 0x%03h refused with apb_prdata 0x%08h, not 0", address, read_data));
     end
-    #2;
+    #(drive);
     apb_psel = 1'b0;
     apb_penable = 1'b0;
     apb_free_at = $realtime;
@@ -312,6 +317,8 @@ module wcp_tb;
   int filler_triggers = 0;
   int filler_trigger_permille = 0;
   int gap_percent = 0;
+  int burst_beats = 0;
+  int burst_pause = 0;
   bit [511:0] extra_triggers = '0;
   bit [511:0] gap_beats = '0;
   int beat_driven = -1;
@@ -336,14 +343,23 @@ module wcp_tb;
 
   // with stop_at set, cap_rst_n falls as that beat is driven and the record ends there
   // gap_beats puts one idle cycle ahead of each marked beat
+  // with burst_beats set, every burst of that many beats is followed by burst_pause idle cycles
   task automatic send_record(input int index, input bit now, input int stop_at);
     int beat = 0;
+    int pause = 0;
     bit gap_due = 1'b1;
     record_sending = 1'b1;
     beat_driven = -1;
     while (beat < 512) begin
       if (!now) @(negedge cap_clk);
       now = 1'b0;
+      if (pause > 0) begin
+        cap_valid = 1'b0;
+        cap_trig = random_cap(2);
+        cap_data = random_word();
+        pause--;
+        continue;
+      end
       if (beat > 0 && ((gap_due && gap_beats[beat]) || random_cap(100) < gap_percent)) begin
         cap_valid = 1'b0;
         cap_trig = random_cap(2);
@@ -362,6 +378,7 @@ module wcp_tb;
         return;
       end
       beat++;
+      if (burst_beats > 0 && beat % burst_beats == 0) pause = burst_pause;
     end
     @(posedge cap_clk);
     capture_end_cycle = core_cycles;
@@ -1111,7 +1128,7 @@ module wcp_tb;
   task automatic test_reset_cap();
     logic [31:0] status;
     watchdog_us = 300.0;
-    cap_reset_ns = 8.0 * (core_period > CAP_PERIOD ? core_period : CAP_PERIOD);
+    cap_reset_ns = 8.0 * (core_period > cap_period ? core_period : cap_period);
     load_case("workload");
     configure(1'b1);
     apb_write(ADDRESS_IRQ_ENABLE, ABORT);
@@ -1211,12 +1228,90 @@ module wcp_tb;
     apb_check(ADDRESS_MISSED, 0);
   endtask
 
-  // cap_rst_n sweeps
+  // a reset that falls offset ns after one transfer starts
+  // a write in flight when apb_presetn falls may have landed or not, so IRQ_ENABLE may hold either value after it
+  logic [31:0] irq_enable_value = '0;
+  logic [31:0] att_value = '0;
+  int transfer_served = 0;
+  int transfer_refused = 0;
+  int transfer_dropped = 0;
+
+  task automatic transfer_meets_reset(input bit core, input bit write, input real offset);
+    logic [11:0] address = write ? ADDRESS_IRQ_ENABLE : ADDRESS_ATT + 4;
+    logic [31:0] written = (irq_enable_value + 1) & 32'h3;
+    logic [31:0] data;
+    string kind = write ? "write" : "read";
+    bit refused;
+    bit dropped;
+    @(posedge apb_clk);
+    #(0.2 * apb_period);
+    fork
+      apb_access(write, address, written, data, refused);
+      begin
+        #(offset);
+        if (core) core_rst_n = 1'b0;
+        else apb_presetn = 1'b0;
+        #(core ? CORE_RESET_NS : APB_RESET_NS);
+        core_rst_n = 1'b1;
+        apb_presetn = 1'b1;
+      end
+    join
+    dropped = apb_dropped;
+    if (dropped) transfer_dropped++;
+    else if (refused) transfer_refused++;
+    else transfer_served++;
+    if (!core && !dropped && refused)
+      report_error($sformatf("%s of 0x%03h refused before apb_presetn fell", kind, address));
+    if (!dropped && !refused && !write && data !== att_value)
+      report_error($sformatf("read of ATT1 ahead of a reset at %0.1f ns returned 0x%08h, expected 0x%08h", offset, data,
+                             att_value));
+
+    if (core) first_access_after_core_reset();
+    else first_access_after_apb_reset();
+    if (core) begin
+      irq_enable_value = 0;
+      att_value = 640;
+    end
+    apb_read(ADDRESS_IRQ_ENABLE, data);
+    if (write && !core && (data === written || !dropped)) irq_enable_value = written;
+    if (data !== irq_enable_value)
+      report_error($sformatf("IRQ_ENABLE reads 0x%08h after a reset at %0.1f ns, expected 0x%08h", data, offset,
+                             irq_enable_value));
+    apb_check(ADDRESS_ATT + 4, att_value);
+  endtask
+
+  // from the setup phase until acknowledge has fallen on the APB side, in steps shorter than a core_clk period
+  task automatic sweep_transfer(input bit core);
+    string name = core ? "core_rst_n" : "apb_presetn";
+    transfer_served = 0;
+    transfer_refused = 0;
+    transfer_dropped = 0;
+    for (int step = 0; step < 90; step++) begin
+      transfer_meets_reset(core, 1'b0, 0.8 * step);
+      transfer_meets_reset(core, 1'b1, 0.8 * step);
+    end
+    $display("%s against 90 reads and 90 writes: %0d served, %0d refused, %0d dropped", name, transfer_served,
+             transfer_refused, transfer_dropped);
+  endtask
+
+  // core_rst_n leaves an idle block with reset values and no output
+  task automatic core_reset_outcome(input real offset);
+    logic [31:0] state;
+    settle_cap(12);
+    first_access_after_core_reset();
+    apb_read(ADDRESS_STATUS, state);
+    if (state !== 0) report_error($sformatf("STATUS 0x%0h after core_rst_n at %0.2f ns", state, offset));
+    apb_check(ADDRESS_IRQ_STATUS, 0);
+    apb_check(ADDRESS_MISSED, 0);
+    check_flags_clear();
+  endtask
+
+  // reset sweeps
   task automatic test_reset_sweep();
     logic [31:0] state, status;
     int continued = 0;
-    watchdog_us = 500.0;
-    cap_reset_ns = 8.0 * (core_period > CAP_PERIOD ? core_period : CAP_PERIOD);
+    watchdog_us = 900.0;
+    cap_reset_ns = 8.0 * (core_period > cap_period ? core_period : cap_period);
     load_case("workload");
     configure(1'b1);
 
@@ -1251,7 +1346,7 @@ module wcp_tb;
         send_record(0, 1'b0, -1);
         begin
           wait (beat_driven == 509);
-          #(2.0 * CAP_PERIOD + 0.8 + offset);
+          #(2.0 * cap_period + 0.8 + offset);
           cap_rst_n = 1'b0;
           #(cap_reset_ns);
           cap_rst_n = 1'b1;
@@ -1276,6 +1371,52 @@ module wcp_tb;
       $display("reset %0.2f ns from the edge of beat 511: %s", offset, state == 7 ? "record kept" : "aborted");
     end
     if (continued < 4) report_error("no record survived a reset late in the sweep");
+
+    // apb_presetn and core_rst_n across an APB transfer
+    apb_write(ADDRESS_IRQ_ENABLE, 0);
+    apb_write(ADDRESS_ATT + 4, 32'h5A5A);
+    irq_enable_value = 0;
+    att_value = 32'h5A5A;
+    sweep_transfer(1'b0);
+    sweep_transfer(1'b1);
+
+    // core_rst_n across the capture crossing, at beat 300 and then across the end of capture
+    for (int step = 0; step < 8; step++) begin
+      apb_write(ADDRESS_CTRL, ARM);
+      settle_cap(8);
+      fork
+        send_record(1, 1'b0, -1);
+        begin
+          wait (beat_driven == 299);
+          #(0.8 + 0.4 * step);
+          core_rst_n = 1'b0;
+          #(CORE_RESET_NS);
+          core_rst_n = 1'b1;
+        end
+      join
+      core_reset_outcome(0.8 + 0.4 * step);
+    end
+    for (int step = 0; step < 36; step++) begin
+      real offset = -1.6 + 0.3 * step;
+      apb_write(ADDRESS_CTRL, ARM);
+      settle_cap(8);
+      fork
+        send_record(0, 1'b0, -1);
+        begin
+          wait (beat_driven == 509);
+          #(2.0 * cap_period + 0.8 + offset);
+          core_rst_n = 1'b0;
+          #(CORE_RESET_NS);
+          core_rst_n = 1'b1;
+        end
+      join
+      core_reset_outcome(offset);
+    end
+    configure(1'b0);
+    apb_write(ADDRESS_CTRL, ARM);
+    settle_cap(8);
+    run_record(2, 1'b1, 20000);
+    apb_check(ADDRESS_MISSED, 0);
   endtask
 
   // random traffic and resets
@@ -1335,7 +1476,7 @@ module wcp_tb;
 
   task automatic test_reset_random();
     watchdog_us = 600.0;
-    cap_reset_ns = 8.0 * (core_period > CAP_PERIOD ? core_period : CAP_PERIOD);
+    cap_reset_ns = 8.0 * (core_period > cap_period ? core_period : cap_period);
     load_case("workload");
     configure(1'b1);
     for (int round = 1; round < 8; round++) begin
@@ -1378,7 +1519,12 @@ module wcp_tb;
     random_state_test = shuffle(32'h9E37_79B9 ^ (seed * 32'h85EB_CA6B));
     random_state_cap = shuffle(random_state_test ^ 32'h5bd1_e995);
     random_state_ready = shuffle(random_state_cap ^ 32'h27d4_eb2f);
-    $display("test %s, seed %0d, core_clk %0.4f ns", test, seed, core_period);
+    void'($value$plusargs("cap_period_ns=%f", cap_period));
+    void'($value$plusargs("apb_period_ns=%f", apb_period));
+    void'($value$plusargs("burst=%d", burst_beats));
+    void'($value$plusargs("pause=%d", burst_pause));
+    $display("test %s, seed %0d, core_clk %0.4f ns, cap_clk %0.4f ns, apb_clk %0.4f ns", test, seed, core_period,
+             cap_period, apb_period);
     start_up();
     case (test)
       "workload": test_workload();
