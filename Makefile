@@ -15,7 +15,7 @@ RTL = $(wildcard rtl/*.sv) $(wildcard $(DESIGN_JSON))
 FLOW_COMMON = $(FLOW_DIR)/settings.tcl $(FLOW_DIR)/libraries.tcl
 LAYOUT_COMMON = $(FLOW_COMMON) $(FLOW_DIR)/settings_layout.tcl
 
-.PHONY: FORCE all synth floorplan pdn place_global place scan cts repair route_global route eco final gds views signoff reports scan-sim reset-x floorplan-final ci-flow vectors model-test bench function early ci constraints floorplan-check picture layout-picture clean-flow
+.PHONY: FORCE all synth floorplan pdn place_global place scan cts repair route_global route eco final gds views signoff reports scan-sim reset-x floorplan-final ci-flow vectors model-test bench function early ci constraints floorplan-check picture layout-picture clean-flow area-account
 
 all: place
 
@@ -198,7 +198,8 @@ early: $(BUILD_DIR)/place_global.odb
 
 # own checks of the routed block
 reports: $(BUILD_DIR)/final.odb
-	$(PYTHON) scripts/block_reports.py --db $(BUILD_DIR)/final.odb --spef $(BUILD_DIR)/final.spef --out $(BUILD_DIR)
+	$(PYTHON) scripts/block_reports.py --db $(BUILD_DIR)/final.odb --spef $(BUILD_DIR)/final.spef --out $(BUILD_DIR) \
+		--doc doc/reports.rst $(if $(RUN),--run $(RUN))
 
 scan-sim: $(BUILD_DIR)/final.odb
 	$(PYTHON) scripts/scan_shift.py --netlist $(BUILD_DIR)/final.v --chains $(BUILD_DIR)/scan_chains.json --out build/sim/scan_shift --threads 3
@@ -224,3 +225,10 @@ signoff: $(BUILD_DIR)/final.gds $(BUILD_DIR)/views/wcp_SS.lib
 ci: model-test function ci-flow early
 
 FORCE:
+
+# generated sections of the specification and the integration notes, after make reports on the final database
+area-account:
+	@test -n "$(RUN)" || (echo "area-account: RUN must name the run that built $(BUILD_DIR)"; exit 1)
+	$(PYTHON) scripts/area_account.py --netlist $(BUILD_DIR)/final.v --run $(RUN) --expect $(BUILD_DIR)/reports.json \
+		--out $(BUILD_DIR)/area_account.rst --insert doc/specification.rst $(if $(COMMIT),--commit $(COMMIT)) \
+		--clock-report $(BUILD_DIR)/reports.json --chains $(BUILD_DIR)/scan_chains.json --integration doc/integration.rst

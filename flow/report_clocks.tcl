@@ -104,9 +104,9 @@ foreach {name pin} $sinks {
     set fall [expr {[get_property $pin arrival_max_fall] - [sta::time_sta_ui [$clock time fall]]}]
     set slew [get_property $pin slew_max]
     if {![dict exists $figures $clock_name]} {
-        dict set figures $clock_name [list 0 $rise $name $rise $name $fall $fall $slew $name]
+        dict set figures $clock_name [list 0 $rise $name $rise $name $fall $fall $slew $name 0.0 0.0]
     }
-    lassign [dict get $figures $clock_name] count rise_min earliest rise_max latest fall_min fall_max slew_max slew_pin
+    lassign [dict get $figures $clock_name] count rise_min earliest rise_max latest fall_min fall_max slew_max slew_pin rise_sum fall_sum
     if {$rise < $rise_min} {
         set rise_min $rise
         set earliest $name
@@ -121,13 +121,14 @@ foreach {name pin} $sinks {
         set slew_max $slew
         set slew_pin $name
     }
-    dict set figures $clock_name [list [incr count] $rise_min $earliest $rise_max $latest $fall_min $fall_max $slew_max $slew_pin]
+    dict set figures $clock_name [list [incr count] $rise_min $earliest $rise_max $latest $fall_min $fall_max $slew_max $slew_pin \
+        [expr {$rise_sum + $rise}] [expr {$fall_sum + $fall}]]
 }
 if {$tree} {
     dict for {clock_name values} $figures {
-        lassign $values count rise_min earliest rise_max latest fall_min fall_max slew_max slew_pin
-        puts [format "clocks: domain clock=%s sinks=%d rise_min=%.2f rise_max=%.2f fall_min=%.2f fall_max=%.2f slew_max=%.2f earliest=%s latest=%s slew_pin=%s" \
-            $clock_name $count $rise_min $rise_max $fall_min $fall_max $slew_max $earliest $latest $slew_pin]
+        lassign $values count rise_min earliest rise_max latest fall_min fall_max slew_max slew_pin rise_sum fall_sum
+        puts [format "clocks: domain clock=%s sinks=%d rise_min=%.2f rise_mean=%.2f rise_max=%.2f fall_min=%.2f fall_mean=%.2f fall_max=%.2f slew_max=%.2f earliest=%s latest=%s slew_pin=%s" \
+            $clock_name $count $rise_min [expr {$rise_sum / $count}] $rise_max $fall_min [expr {$fall_sum / $count}] $fall_max $slew_max $earliest $latest $slew_pin]
     }
 }
 puts "clocks: unclocked sinks=[llength $unclocked] first=[lindex [concat $unclocked -] 0]"

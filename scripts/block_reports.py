@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Hold, clock and cell reports of a wcp stage database."""
+"""Hold, clock and cell reports of a wcp stage database, and the hold and clock report document of the run."""
 
 import argparse
 import concurrent.futures
@@ -14,8 +14,17 @@ CORNERS = ("SS", "TT", "FF")
 MODES = ("func", "shift")
 DOMAINS = {"func": ("core_clk", "cap_clk", "apb_clk"), "shift": ("scan_clk",)}
 REPORTS = ("hold", "clocks", "cells")
+SOURCES = ("capture", "macro", "shift", "other")
+SOURCE_LABELS = {
+    "capture": "capture bus inputs (cap_data, cap_valid, cap_trig)",
+    "macro": "into and out of the macros",
+    "shift": "shift paths (scan_in, SI pins, lockup latches, scan_out)",
+    "other": "other",
+    "all": "all hold buffers",
+}
 HOLD_PATTERN = r"^hold[0-9]+$"
 SLEW_LIMIT_TT_PS = 60.0
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 
 # targets; --limit may tighten one to show its check failing, never loosen it
 LIMITS = {
@@ -31,12 +40,15 @@ RECORDS = {
     ("report", "tree"): {"built": int, "sinks": int, "leaf_nets": int, "largest_leaf": int},
     ("report", "scan_en"): {"case": str, "clock": str, "reference_pin": str},
     ("report", "parasitics"): {"source": str, "unannotated": int},
-    ("clocks", "domain"): {"clock": str, "sinks": int, "rise_min": float, "rise_max": float, "fall_min": float,
-                           "fall_max": float, "slew_max": float, "earliest": str, "latest": str, "slew_pin": str},
+    ("clocks", "domain"): {"clock": str, "sinks": int, "rise_min": float, "rise_mean": float, "rise_max": float, "fall_min": float,
+                           "fall_mean": float, "fall_max": float, "slew_max": float, "earliest": str, "latest": str, "slew_pin": str},
     ("clocks", "unclocked"): {"sinks": int, "first": str},
     ("clocks", "done"): {},
     ("hold", "group"): {"side": str, "name": str, "wns": float, "tns": float, "failing": int, "endpoints": int},
     ("hold", "path"): {"rank": int, "slack": float, "clock": str, "from": str, "to": str},
+    ("hold", "source"): {"name": str, "count": int, "area": float},
+    ("hold", "traced"): {"overlaps": int, "unconnected": int},
+    ("hold", "through"): {"source": str, "pins": int, "timed": int, "slack": float, "failing": int, "from": str, "to": str, "buffer": str},
     ("hold", "done"): {},
     ("cells", "class"): {"name": str, "count": int, "area": float},
     ("cells", "flavour"): {"name": str, "count": int},
@@ -178,11 +190,32 @@ def check_session(session):
         need([group for group in groups if group["side"] == "min"], "no hold checks found")
         need(session.all("hold", "path"), "no hold paths found")
         need(session.corner != "SS" or [group for group in groups if group["side"] == "max"], "no setup checks found")
+        if (session.corner, session.mode) == ("SS", "func"):
+            check_sources(session)
     if session.script == "report_cells.tcl":
         classes = {values["name"] for values in session.all("cells", "class")}
         need(classes == {"std", "tap", "filler", "macro", "hold"}, "cell classes missing")
         for kind in ("core", "settings", "done"):
             need(session.has("cells", kind), f"cells record '{kind}' missing")
+
+
+def check_sources(session):
+    sources = {values["name"]: values for values in session.all("hold", "source")}
+    through = {values["source"]: values for values in session.all("hold", "through")}
+    if sorted(sources) != sorted(SOURCES) or len(session.all("hold", "source")) != len(SOURCES):
+        session.faults.append(f"{session.name}: hold buffer sources missing or repeated")
+        return
+    if not session.has("hold", "traced"):
+        session.faults.append(f"{session.name}: hold buffer tracing cut short")
+    counts = {name: values["count"] for name, values in sources.items()}
+    counts["all"] = sum(counts.values())
+    for name, count in counts.items():
+        if not count:
+            continue
+        if name not in through:
+            session.faults.append(f"{session.name}: no setup search through the hold buffers of source {name}")
+        elif through[name]["pins"] != count:
+            session.faults.append(f"{session.name}: {through[name]['pins']} of {count} hold buffer outputs of source {name} found for the setup search")
 
 
 def read_limits(args):
@@ -259,7 +292,7 @@ def hold_report(context, timing, cells, limits):
         f"limits       hold slack at least {limits['hold_slack_ps']:g} ps in every path group at every corner and mode;",
         f"             hold buffers at most {100 * limits['hold_buffer_share']:g}% of standard-cell area",
     ]
-    rows, path_rows, setup_rows, figures, setup = [], [], [], {}, {}
+    rows, path_rows, setup_rows, figures, setup, totals = [], [], [], {}, {}, {}
     for corner in CORNERS:
         for mode in MODES:
             session = timing.get(f"{corner}_{mode}")
@@ -275,7 +308,12 @@ def hold_report(context, timing, cells, limits):
                 if group["failing"] or group["wns"] < limits["hold_slack_ps"]:
                     faults.append(f"hold {corner} {mode} {group['name']}: WNS {ps(group['wns'])} ps against {limits['hold_slack_ps']:g}, "
                                   f"{group['failing']} failing endpoints")
-            if not [group for group in groups if group["side"] == "min"]:
+            hold_groups = [group for group in groups if group["side"] == "min"]
+            if hold_groups:
+                totals[f"{corner}_{mode}"] = {
+                    "wns": min(group["wns"] for group in hold_groups), "tns": sum(group["tns"] for group in hold_groups),
+                    "failing": sum(group["failing"] for group in hold_groups), "endpoints": sum(group["endpoints"] for group in hold_groups)}
+            else:
                 rows.append([corner, mode, "not measured", "", "", "", ""])
             for path in session.all("hold", "path") if session else []:
                 path_rows.append([corner, mode, path["rank"], ps(path["slack"]), path["clock"], path["from"], path["to"]])
@@ -306,8 +344,42 @@ def hold_report(context, timing, cells, limits):
     else:
         lines += ["", "Hold buffers: not measured"]
         faults.append("hold buffers: not measured")
+
+    sources, through = trace_figures(timing.get("SS_func"))
+    if sources is None:
+        lines += ["", "Hold buffers by source: not measured"]
+        faults.append("hold buffer sources: not measured")
+    else:
+        traced = timing["SS_func"].first("hold", "traced")
+        lines += ["", "Hold buffers by source, traced in the database; the first matching source decides", ""]
+        lines += table([[name, sources[name]["count"], f"{sources[name]['area']:.2f}"] for name in SOURCES],
+                       ["source", "count", "area (um2)"])
+        lines += [f"{traced['overlaps']} buffers match more than one source, {traced['unconnected']} have no driver or no load; "
+                  "every buffer is listed in hold_buffers.rpt"]
+        lines += ["", "Setup at SS in func through the hold buffers of each source (ps), not judged here", ""]
+        lines += table([[name, *(through_row(through.get(name)))] for name in (*SOURCES, "all") if name in through],
+                       ["source", "WNS", "failing", "startpoint", "hold buffer", "endpoint"])
+        total = sum(values["count"] for values in sources.values())
+        if buffers and total != buffers["count"]:
+            faults.append(f"hold buffers: {total} traced by source, {buffers['count']} counted in the cells session")
     verdict(lines, faults, [*timing.values(), *([cells] if cells else [])])
-    return lines, {"pass": not faults, "failures": faults, "hold_slack_ps": figures, "setup_slack_ss_ps": setup, "buffers": buffers}
+    return lines, {"pass": not faults, "failures": faults, "hold_slack_ps": figures, "hold_totals_ps": totals,
+                   "setup_slack_ss_ps": setup, "buffers": buffers, "sources": sources, "setup_through_buffers_ss": through,
+                   "traced": timing["SS_func"].first("hold", "traced") if sources else None}
+
+
+def trace_figures(session):
+    if session is None or not session.has("hold", "traced") or len(session.all("hold", "source")) != len(SOURCES):
+        return None, {}
+    sources = {values["name"]: {"count": values["count"], "area": values["area"]} for values in session.all("hold", "source")}
+    through = {values["source"]: values for values in session.all("hold", "through")}
+    return sources, through
+
+
+def through_row(values):
+    if not values["timed"]:
+        return ["no timed path", "", "", "", ""]
+    return [ps(values["slack"]), values["failing"], values["from"], values["buffer"].rsplit("/", 1)[0], values["to"]]
 
 
 def clock_report(context, timing, limits):
@@ -343,7 +415,8 @@ def clock_report(context, timing, limits):
                 rows.append([mode, clock, corner, domain["sinks"], ps(insertion), ps(skew), ps(domain["slew_max"]),
                              domain["earliest"], domain["latest"]])
                 figures.setdefault(mode, {}).setdefault(clock, {})[corner] = {
-                    "sinks": domain["sinks"], "insertion_ps": insertion, "skew_ps": skew, "slew_ps": domain["slew_max"]}
+                    "sinks": domain["sinks"], "insertion_ps": insertion, "skew_ps": skew, "slew_ps": domain["slew_max"],
+                    "rise_min_ps": domain["rise_min"], "rise_mean_ps": domain["rise_mean"], "rise_max_ps": domain["rise_max"]}
                 if insertion > limits["insertion_ps"]:
                     faults.append(f"clocks {corner} {mode} {clock}: insertion {ps(insertion)} ps above {limits['insertion_ps']:g}")
                 if skew > limits["skew_ps"]:
@@ -416,6 +489,152 @@ def cell_report(context, cells, limits):
     return lines, {"pass": not faults, "failures": faults, "figures": figures}
 
 
+def git_commit(root, document):
+    try:
+        head = subprocess.run(["git", "-C", root, "rev-parse", "--short", "HEAD"], capture_output=True, text=True, check=True).stdout.strip()
+        # the document itself is left out, since a new run rewrites it
+        inside = os.path.relpath(os.path.abspath(document), root)
+        paths = [".", f":(exclude){inside}"] if not inside.startswith("..") else ["."]
+        changes = subprocess.run(["git", "-C", root, "status", "--porcelain", "--untracked-files=no", "--", *paths],
+                                 capture_output=True, text=True, check=True).stdout.strip()
+    except (OSError, subprocess.CalledProcessError) as error:
+        return f"unknown (git failed: {error})"
+    return f"``{head}`` with local changes" if changes else f"``{head}``"
+
+
+def rst_table(header, rows, widths=None):
+    lines = [".. list-table::", "   :header-rows: 1"]
+    if widths:
+        lines.append("   :widths: " + " ".join(str(width) for width in widths))
+    lines.append("")
+    for row in [header, *rows]:
+        cells = [str(cell) for cell in row]
+        lines.append(f"   * - {cells[0]}".rstrip())
+        lines += [f"     - {cell}".rstrip() for cell in cells[1:]]
+    return lines + [""]
+
+
+def literal(text):
+    return f"``{text}``" if text and text != "-" else "none"
+
+
+def document(summary, provenance):
+    reports = summary["reports"]
+    hold, clocks, limits = reports["hold"], reports["clocks"], summary["limits"]
+    extracted = summary["spef"] is not None
+    title = "Hold and clock report"
+    lines = [
+        ".. Generated by scripts/block_reports.py (make reports). Edits are lost when it runs again.",
+        "",
+        "=" * len(title), title, "=" * len(title), "",
+        f"This report is generated by ``scripts/block_reports.py`` for run ``{provenance['run']}`` at commit {provenance['commit']}. "
+        f"It reads the database ``{summary['database']}`` ({summary['database_file'] or 'not found'}) and "
+        + (f"the extracted parasitics of ``{summary['spef']}``." if extracted else
+           "parasitics estimated from the placement, because no SPEF was given. These are not sign-off figures."),
+        "",
+    ]
+
+    lines += ["Result", "======", ""]
+    verdicts = [[name, "pass" if reports[name]["pass"] else "fail", len(reports[name]["failures"])] for name in REPORTS]
+    lines += rst_table(["report", "result", "failures"], verdicts, [30, 20, 20])
+    failures = list(dict.fromkeys(fault for name in REPORTS for fault in reports[name]["failures"]))
+    if failures:
+        lines += ["The following items fail::", ""]
+        lines += [f"   {fault}" for fault in failures] + [""]
+
+    lines += ["Hold slack", "==========", ""]
+    lines += [
+        f"Hold must be met at SS, TT and FF in both modes (slack at least {limits['hold_slack_ps']:g} ps), with every min-delay "
+        "check counted (hold, removal and clock gating) and one corner loaded in each session. "
+        "The figures are summed over the path groups, and ``hold.rpt`` lists each group.",
+        "",
+    ]
+    rows = []
+    for corner in CORNERS:
+        for mode in MODES:
+            values = hold["hold_totals_ps"].get(f"{corner}_{mode}")
+            rows.append([corner, mode, *([ps(values["wns"]), ps(values["tns"]), values["failing"], values["endpoints"]]
+                                         if values else ["not measured", "", "", ""])])
+    lines += rst_table(["corner", "mode", "WNS (ps)", "TNS (ps)", "failing endpoints", "endpoints"], rows)
+
+    lines += ["Hold buffers", "============", ""]
+    buffers = hold["buffers"]
+    lines += [
+        "Hold buffers are the instances whose names match ``" + summary["hold_pattern"] + "`` (as ``repair_timing -hold`` names them) "
+        "and every instance of the HB delay cells, which the flow frees for hold repair alone. "
+        f"Their area must stay within {100 * limits['hold_buffer_share']:g}% of the standard-cell area, which counts every cell "
+        "except taps, fillers, decaps and macros.",
+        "",
+    ]
+    if buffers:
+        lines += rst_table(["count", "area (um2)", "standard cells (um2)", "share", "limit"],
+                           [[buffers["count"], f"{buffers['area_um2']:.2f}", f"{buffers['std_area_um2']:.2f}",
+                             f"{100 * buffers['share']:.2f}%", f"{100 * limits['hold_buffer_share']:g}%"]])
+    else:
+        lines += ["The hold buffers were not measured.", ""]
+
+    lines += ["Sources", "-------", ""]
+    lines += [
+        "Each hold buffer is traced in the database to the driver of its chain and to the chain's final loads. "
+        "The trace passes through other hold buffers and through plain buffers (``BUFx``), because a port or macro pin "
+        "can sit behind one. The first of these rules that matches decides the source:",
+        "",
+        "#. capture bus: the driver is one of the ports ``cap_data``, ``cap_valid`` or ``cap_trig`` (250 ps minimum input delay),",
+        "#. macros: the driver or a final load is a pin of one of the nine macros,",
+        "#. shift: the driver or a final load is a ``scan_in`` or ``scan_out`` port, an SI pin of a scan flop, "
+        "a lockup latch (``scan_lockup_*``) or the gate in front of ``scan_out`` (``scan_out_gate_*``),",
+        "#. other: none of the above.",
+        "",
+    ]
+    sources, through = hold.get("sources"), hold.get("setup_through_buffers_ss", {})
+    if sources:
+        total_area = sum(values["area"] for values in sources.values())
+        rows = [[SOURCE_LABELS[name], sources[name]["count"], f"{sources[name]['area']:.2f}",
+                 f"{100 * sources[name]['area'] / total_area:.1f}%" if total_area else "-"] for name in SOURCES]
+        lines += rst_table(["source", "count", "area (um2)", "share of hold buffer area"], rows, [46, 14, 20, 20])
+        traced = hold["traced"]
+        lines += [f"Of these, {traced['overlaps']} match more than one rule and {traced['unconnected']} have no driver or no load. "
+                  "``hold_buffers.rpt`` of the run lists every buffer with its source, driver and loads.", ""]
+    else:
+        lines += ["The sources were not traced.", ""]
+
+    lines += ["Setup through the hold buffers", "------------------------------", ""]
+    lines += [
+        "A buffer added for hold at FF also delays the path at SS. The table gives the worst setup slack at SS in func "
+        "over the paths through the hold buffers of each source, and the endpoints that fail setup on such paths. "
+        "It is not judged here, because setup is judged by the sign-off.",
+        "",
+    ]
+    rows = [[SOURCE_LABELS[name], *through_row(through[name])[:2], literal(through[name]["from"]),
+             literal(through[name]["buffer"].rsplit("/", 1)[0]), literal(through[name]["to"])]
+            for name in (*SOURCES, "all") if name in through]
+    if rows:
+        lines += rst_table(["hold buffers", "WNS (ps)", "failing endpoints", "startpoint", "hold buffer", "endpoint"], rows)
+    else:
+        lines += ["No hold buffer was found, so no path was searched.", ""]
+
+    lines += ["Clock trees", "===========", ""]
+    lines += [
+        f"Each tree must keep skew within {limits['skew_ps']:g} ps and insertion delay within {limits['insertion_ps']:g} ps at every corner. "
+        "The arrivals are the late arrivals of the rising source edge at the register and macro clock pins. "
+        "Skew and insertion delay are those of the worse source edge, as judged. "
+        "In shift, ``scan_clk`` is measured over the sinks of all three trees together.",
+        "",
+    ]
+    rows = []
+    for mode in MODES:
+        for clock in DOMAINS[mode]:
+            for corner in CORNERS:
+                values = clocks["figures"].get(mode, {}).get(clock, {}).get(corner)
+                rows.append([clock, corner, *([values["sinks"], ps(values["rise_min_ps"]), ps(values["rise_mean_ps"]),
+                                               ps(values["rise_max_ps"]), ps(values["insertion_ps"]), ps(values["skew_ps"])]
+                                              if values else ["not measured", "", "", "", "", ""])])
+    lines += rst_table(["clock", "corner", "sinks", "earliest (ps)", "mean (ps)", "latest (ps)", "insertion (ps)", "skew (ps)"], rows)
+    lines += ["The plain-text reports ``hold.rpt``, ``clocks.rpt`` and ``cells.rpt`` and the figures in ``reports.json`` "
+              "are written next to the database of the run."]
+    return "\n".join(lines).rstrip() + "\n"
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--db", required=True)
@@ -429,6 +648,8 @@ def main():
     parser.add_argument("--sdc-dir", default="constraints")
     parser.add_argument("--openroad", default="openroad")
     parser.add_argument("--timeout", type=int, default=3600, help="seconds a session")
+    parser.add_argument("--doc", default=os.path.join(ROOT, "doc", "reports.rst"), help="generated report; empty for none")
+    parser.add_argument("--run", help="run name in the document; the name of the --out folder by default")
     args = parser.parse_args()
     args.threads = int(os.environ.get("FLOW_THREADS", "2"))
     wanted = [name.strip() for name in args.reports.split(",") if name.strip()]
@@ -472,7 +693,8 @@ def main():
         defaults["slvt_share"] = cells.first("cells", "settings")["slvt_share_max"]
     limits = set_limits(tightened, defaults)
 
-    summary = {"database": args.db, "database_file": stamps.get(args.db), "spef": args.spef, "parasitics": context["parasitics"], "limits": limits, "reports": {}}
+    summary = {"database": args.db, "database_file": stamps.get(args.db), "spef": args.spef, "parasitics": context["parasitics"],
+               "hold_pattern": args.hold_buffer_pattern, "limits": limits, "reports": {}}
     for name in wanted:
         if name == "hold":
             lines, summary["reports"][name] = hold_report(context, timing, cells, limits)
@@ -483,6 +705,12 @@ def main():
         with open(os.path.join(out, f"{name}.rpt"), "w") as handle:
             handle.write("\n".join(lines) + "\n")
     summary["pass"] = all(report["pass"] for report in summary["reports"].values())
+    written = None
+    if args.doc and set(wanted) == set(REPORTS):
+        provenance = {"run": args.run or os.path.basename(out), "commit": git_commit(ROOT, args.doc)}
+        with open(args.doc, "w") as handle:
+            handle.write(document(summary, provenance))
+        written = args.doc
     with open(os.path.join(out, "reports.json"), "w") as handle:
         json.dump(summary, handle, indent=2)
         handle.write("\n")
@@ -491,6 +719,10 @@ def main():
         print(f"block_reports: {name} {'PASS' if report['pass'] else 'FAIL'}")
         for fault in report["failures"]:
             print(f"  {fault}")
+    if written:
+        print(f"block_reports: wrote {written}")
+    elif args.doc:
+        print("block_reports: no document written, because it needs the hold, clock and cell reports together")
     return 0 if summary["pass"] else 1
 
 
