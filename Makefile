@@ -15,7 +15,7 @@ RTL = $(wildcard rtl/*.sv) $(wildcard $(DESIGN_JSON))
 FLOW_COMMON = $(FLOW_DIR)/settings.tcl $(FLOW_DIR)/libraries.tcl
 LAYOUT_COMMON = $(FLOW_COMMON) $(FLOW_DIR)/settings_layout.tcl
 
-.PHONY: FORCE all synth floorplan pdn place_global place scan cts repair route_global route eco final gds views signoff reports scan-sim reset-x floorplan-final ci-flow vectors model-test bench function early ci constraints floorplan-check picture layout-picture clean-flow area-account
+.PHONY: FORCE all synth floorplan pdn place_global place scan cts repair repair_shift route_global route eco final gds views signoff reports scan-sim reset-x floorplan-final ci-flow vectors model-test bench function early ci constraints floorplan-check picture layout-picture clean-flow area-account
 
 all: place
 
@@ -28,6 +28,7 @@ place: $(BUILD_DIR)/place.odb
 scan: $(BUILD_DIR)/scan.odb
 cts: $(BUILD_DIR)/cts.odb
 repair: $(BUILD_DIR)/repair.odb
+repair_shift: $(BUILD_DIR)/repair_shift.odb
 route_global: $(BUILD_DIR)/route_global.odb
 route: $(BUILD_DIR)/route.odb
 eco: $(BUILD_DIR)/eco.odb
@@ -64,6 +65,9 @@ $(BUILD_DIR)/cts.stamp: FORCE | $(BUILD_DIR)
 
 $(BUILD_DIR)/repair.stamp: FORCE | $(BUILD_DIR)
 	@$(STAMP) $@ $(FLOW_DIR)/repair.tcl $(FLOW_DIR)/report.tcl $(SDC_DIR)/wcp_func.sdc $(SDC_DIR)/wcp_func_scan.sdc $(LAYOUT_COMMON)
+
+$(BUILD_DIR)/repair_shift.stamp: FORCE | $(BUILD_DIR)
+	@$(STAMP) $@ $(FLOW_DIR)/repair_shift.tcl $(SDC_DIR)/wcp_shift.sdc $(LAYOUT_COMMON)
 
 $(BUILD_DIR)/route_global.stamp: FORCE | $(BUILD_DIR)
 	@$(STAMP) $@ $(FLOW_DIR)/route_global.tcl $(FLOW_DIR)/report.tcl $(SDC_DIR)/wcp_func.sdc $(SDC_DIR)/wcp_func_scan.sdc $(LAYOUT_COMMON)
@@ -112,7 +116,11 @@ $(BUILD_DIR)/repair.odb: $(BUILD_DIR)/cts.odb $(BUILD_DIR)/repair.stamp
 	$(OPENROAD) $(FLOW_DIR)/repair.tcl > $(BUILD_DIR)/repair.log 2>&1 || (tail -20 $(BUILD_DIR)/repair.log; exit 1)
 	@cat $(BUILD_DIR)/repair_timing.rpt; grep "^repair:" $(BUILD_DIR)/repair.log
 
-$(BUILD_DIR)/route_global.odb: $(BUILD_DIR)/repair.odb $(BUILD_DIR)/route_global.stamp
+$(BUILD_DIR)/repair_shift.odb: $(BUILD_DIR)/repair.odb $(BUILD_DIR)/repair_shift.stamp
+	$(OPENROAD) $(FLOW_DIR)/repair_shift.tcl > $(BUILD_DIR)/repair_shift.log 2>&1 || (tail -20 $(BUILD_DIR)/repair_shift.log; exit 1)
+	@grep "^worst slack\|^tns" $(BUILD_DIR)/repair_shift.log
+
+$(BUILD_DIR)/route_global.odb: $(BUILD_DIR)/repair_shift.odb $(BUILD_DIR)/route_global.stamp
 	$(OPENROAD) $(FLOW_DIR)/route_global.tcl > $(BUILD_DIR)/route_global.log 2>&1 || (tail -20 $(BUILD_DIR)/route_global.log; exit 1)
 	@cat $(BUILD_DIR)/route_global_timing.rpt; grep "GRT-0096\|^route_global:" $(BUILD_DIR)/route_global.log
 

@@ -7,40 +7,12 @@ read_sdc $::env(SDC_DIR)/wcp_func.sdc
 read_sdc $::env(SDC_DIR)/wcp_func_scan.sdc
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer M5
-set_routing_layers -signal $route_bottom_layer-$max_signal_layer -clock M4-$max_signal_layer
+set_routing_layers -signal $route_bottom_layer-$max_signal_layer -clock $clock_bottom_layer-$max_signal_layer
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 
-# the tree builder would give the macros a tree of their own that is clocked well ahead of the registers,
-# so their clock pins leave the net now and join the leaf net of the nearest register afterwards
 proc centre {box} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-set macro_clocks {}
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    foreach clock_pin [$inst getITerms] {
-        if {[[$clock_pin getMTerm] getName] ni {clk wclk rclk}} continue
-        set net [$clock_pin getNet]
-        lassign [centre [$clock_pin getBBox]] pin_x pin_y
-        set nearest ""
-        set best 1e18
-        foreach iterm [$net getITerms] {
-            set master [[$iterm getInst] getMaster]
-            if {[$master isBlock] || ![$master isSequential] || [string match ICG* [$master getName]]} continue
-            lassign [[$iterm getInst] getLocation] x y
-            set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-            if {$distance < $best} {
-                set best $distance
-                set nearest $iterm
-            }
-        }
-        if {$nearest eq ""} {
-            error "cts: no register shares the clock of [$inst getName]"
-        }
-        $clock_pin disconnect
-        lappend macro_clocks [list $clock_pin $nearest]
-        puts "cts: [$inst getName]/[[$clock_pin getMTerm] getName] takes the leaf of [[$nearest getInst] getName]"
-    }
 }
 
 # the placer put the core_clk mux at the centre of its 17,000 loads, and the port's driver took 75 ps over
@@ -66,6 +38,22 @@ proc loads_of_port {port pattern} {
     return $found
 }
 
+# placement gave scan_clk, which is no clock in func, a port buffer; the scan clock gate takes the port directly
+set port_net [[$block findBTerm scan_clk] getNet]
+foreach iterm [$port_net getITerms] {
+    set inst [$iterm getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} continue
+    set output [[$inst findITerm Y] getNet]
+    foreach load [$output getITerms] {
+        if {[$load getInst] ne $inst} {
+            $load disconnect
+            $load connect $port_net
+        }
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+}
+
 # clock muxes, the scan clock gate and the clock gates are upsized to SLVT, because each starts a tree of thousands of sinks
 set db [ord::get_db]
 foreach port {core_clk cap_clk apb_clk} {
@@ -75,45 +63,107 @@ foreach port {core_clk cap_clk apb_clk} {
         puts "cts: clock mux [$inst getName] of $port moved beside its port"
     }
 }
+if {![llength [loads_of_port scan_clk AND2*]]} {
+    error "cts: scan_clk drives no scan clock gate"
+}
 foreach inst [loads_of_port scan_clk AND2*] {
     $inst swapMaster [$db findMaster AND2x6_ASAP7_75t_SL]
     beside_port $inst scan_clk
 }
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq "ICGx1_ASAP7_75t_L"} {
-        $inst swapMaster [$db findMaster ICGx2_ASAP7_75t_SL]
+
+# clock gate clones
+# each engine gate is cloned once per placement cluster of its registers and drives that cluster directly, so that
+# gated registers sit one level below the tree like free ones; a macro takes a clone of its own beside its clock pins
+proc bisect {entries size} {
+    if {[llength $entries] <= $size} {
+        return [list $entries]
     }
+    set xs [lmap entry $entries {lindex $entry 1}]
+    set ys [lmap entry $entries {lindex $entry 2}]
+    set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set sorted [lsort -integer -index [expr {$wide ? 1 : 2}] $entries]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [bisect [lrange $sorted 0 [expr {$half - 1}]] $size] [bisect [lrange $sorted $half end] $size]]
 }
 
-# SLVT buffers and larger leaf clusters keep the insertion delay of the 17,000-sink core tree down
-set clock_buffers {BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
-clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_SL -buf_list $clock_buffers \
-    -sink_clustering_enable -sink_clustering_size 30 -sink_clustering_max_diameter 60 \
-    -balance_levels -repair_clock_nets
-
-# each macro clock pin gets a buffer of its own beside it, driven from the level above the nearest register's leaf,
-# because a leaf buffer driving the long wire to the macro was 240 ps late
-set macro_buffer [$db findMaster BUFx12_ASAP7_75t_SL]
-set index 0
-foreach pair $macro_clocks {
-    lassign $pair clock_pin nearest
-    set leaf_net [$nearest getNet]
-    set source_net $leaf_net
-    foreach iterm [$leaf_net getITerms] {
-        if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-            set source_net [[[$iterm getInst] findITerm A] getNet]
-        }
+set gate_master [$db findMaster $clock_gate_master]
+set gates {}
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        lappend gates $inst
     }
-    set buffer [odb::dbInst_create $block $macro_buffer "clkbuf_macro_$index"]
-    set net [odb::dbNet_create $block "clknet_macro_$index"]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect $source_net
-    [$buffer findITerm Y] connect $net
-    $clock_pin connect $net
-    lassign [centre [$clock_pin getBBox]] pin_x pin_y
-    $buffer setLocation $pin_x $pin_y
-    $buffer setPlacementStatus PLACED
-    incr index
+}
+foreach gate $gates {
+    set output [[$gate findITerm GCLK] getNet]
+    set registers {}
+    set macro_pins {}
+    foreach iterm [$output getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        if {[[[$iterm getInst] getMaster] isBlock]} {
+            dict lappend macro_pins [$iterm getInst] $iterm
+            continue
+        }
+        lappend registers [list $iterm {*}[centre [[$iterm getInst] getBBox]]]
+    }
+    set groups [bisect $registers $gate_cluster_size]
+    dict for {macro pins} $macro_pins {
+        lappend groups [lmap pin $pins {list $pin {*}[centre [$pin getBBox]]}]
+    }
+
+    $gate swapMaster $gate_master
+    set index 0
+    foreach group $groups {
+        if {$index == 0} {
+            set clone $gate
+        } else {
+            set clone [odb::dbInst_create $block $gate_master "[$gate getName]_clone_$index"]
+            foreach pin {CLK ENA SE} {
+                [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
+            }
+            set net [odb::dbNet_create $block "[$output getName]_clone_$index"]
+            $net setSigType CLOCK
+            [$clone findITerm GCLK] connect $net
+            foreach entry $group {
+                set iterm [lindex $entry 0]
+                $iterm disconnect
+                $iterm connect $net
+            }
+        }
+        set xs [lmap entry $group {lindex $entry 1}]
+        set ys [lmap entry $group {lindex $entry 2}]
+        set x [expr {round(([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0)}]
+        set y [expr {round(([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0)}]
+        $clone setLocation $x $y
+        $clone setPlacementStatus PLACED
+        incr index
+    }
+    puts "cts: [$gate getName] cloned into $index gates for [llength $registers] registers and [dict size $macro_pins] macros"
+}
+
+# the tree builder moves a root's driver to the centre of its sinks, so the clock muxes are fixed beside their ports
+# once the clones are legal, and released after the trees are built
+detailed_placement
+set muxes {}
+foreach port {core_clk cap_clk apb_clk} {
+    lappend muxes {*}[loads_of_port $port AO21*]
+}
+foreach inst $muxes {
+    $inst setPlacementStatus FIRM
+}
+
+# trees
+# the clones leave about 3,500 sinks on the core tree; its leaf clusters are sized for the clock slew limit at TT
+set clock_buffers {BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set tree_nets {}
+foreach net $functional_roots {
+    lappend tree_nets [$block findNet $net]
+}
+clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_SL -buf_list $clock_buffers \
+    -sink_clustering_enable -sink_clustering_size $leaf_cluster_size -sink_clustering_max_diameter $leaf_cluster_diameter \
+    -balance_levels -repair_clock_nets {*}[expr {$tree_nets_only ? [list -clk_nets $functional_roots] : {}}]
+
+foreach inst $muxes {
+    $inst setPlacementStatus PLACED
 }
 
 # port budgets follow the tree, so the constraints are read again with propagated clocks
@@ -122,47 +172,112 @@ read_sdc $::env(SDC_DIR)/wcp_func.sdc
 read_sdc $::env(SDC_DIR)/wcp_func_scan.sdc
 estimate_parasitics -placement
 
-# the three trees carry scan_clk together in shift, so the smaller cap_clk and apb_clk trees are delayed at their roots
-# to the mean arrival of the core tree, one delay cell at a time after the clock mux
-proc insert_after_driver {net master name} {
+# scan clock branches
+# scan_clk reaches the three clock muxes over branches of its own; the branch to the cap_clk mux on the south edge is a
+# buffered trunk, and the shorter branches are padded with the same buffers until each tree's mean scan_clk arrival
+# matches the latest one, so the functional roots keep their shortest insertion
+proc insert_before_load {load master name} {
     upvar block block
-    set driver ""
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            set driver $iterm
-        }
-    }
+    set net [$load getNet]
     set buffer [odb::dbInst_create $block $master $name]
     set output [odb::dbNet_create $block "${name}_net"]
     $output setSigType CLOCK
-    foreach iterm [$net getITerms] {
-        if {$iterm ne $driver} {
-            $iterm disconnect
-            $iterm connect $output
-        }
-    }
+    $load disconnect
+    $load connect $output
     [$buffer findITerm A] connect $net
     [$buffer findITerm Y] connect $output
-    $buffer setLocation {*}[[$driver getInst] getLocation]
-    $buffer setPlacementStatus PLACED
+    return $buffer
 }
 
-set delay_master [$db findMaster HB4xp67_ASAP7_75t_SL]
-set fine_delay_master [$db findMaster HB1xp67_ASAP7_75t_SL]
-set target [mean_clock_arrival core_clk]
-foreach {clock root} {cap_clk cap_clock apb_clk apb_clock} {
-    set net [$block findNet $root]
-    set count 0
-    set mean [mean_clock_arrival $clock]
-    while {$mean < $target - 10 && $count < 40} {
-        set master [expr {$mean < $target - 45 ? $delay_master : $fine_delay_master}]
-        insert_after_driver $net $master "clkdelay_${clock}_$count"
-        incr count
-        estimate_parasitics -placement
-        set mean [mean_clock_arrival $clock]
-    }
-    puts [format "cts: %s mean arrival %.1f ps after %d delay cells, core_clk %.1f ps" $clock $mean $count $target]
+set scan_gate [lindex [loads_of_port scan_clk AND2*] 0]
+if {$scan_gate eq ""} {
+    error "cts: no scan clock gate on scan_clk"
 }
+set branch_master [$db findMaster $scan_branch_buffer]
+set branch_loads {}
+foreach port {core_clk cap_clk apb_clk} {
+    set mux [lindex [loads_of_port $port AO21*] 0]
+    dict set branch_loads $port [$mux findITerm B]
+}
+[[$scan_gate findITerm Y] getNet] setSigType CLOCK
+
+lassign [centre [$scan_gate getBBox]] gate_x gate_y
+dict for {port load} $branch_loads {
+    lassign [centre [[$load getInst] getBBox]] mux_x mux_y
+    set length [expr {abs($mux_x - $gate_x) + abs($mux_y - $gate_y)}]
+    set stages [expr {int(ceil($length / double($scan_branch_spacing_um * $dbu)))}]
+    # from the mux back toward the gate, each buffer a spacing nearer the gate
+    for {set stage 1} {$stage < $stages} {incr stage} {
+        set fraction [expr {double($stage) / $stages}]
+        set buffer [insert_before_load $load $branch_master "scan_branch_${port}_$stage"]
+        $buffer setLocation [expr {round($mux_x + ($gate_x - $mux_x) * $fraction)}] [expr {round($mux_y + ($gate_y - $mux_y) * $fraction)}]
+        $buffer setPlacementStatus PLACED
+        set load [$buffer findITerm A]
+    }
+    puts "cts: scan_clk branch to the $port mux, [format %.1f [expr {$length / double($dbu)}]] um, [expr {$stages - 1}] buffers"
+}
+
+# each register's functional tree, then the scan_clk arrival over each tree with the muxes switched
+set tree_of {}
+dict for {clock pins} [::clock_arrival::latencies] {
+    dict for {pin corners} $pins {
+        dict set tree_of $pin $clock
+    }
+}
+proc scan_means {} {
+    upvar tree_of tree_of
+    set sums {}
+    set counts {}
+    dict for {clock pins} [::clock_arrival::latencies] {
+        if {$clock ne "scan_clk"} continue
+        dict for {pin corners} $pins {
+            if {![dict exists $tree_of $pin]} continue
+            set tree [dict get $tree_of $pin]
+            set value [lindex [dict values $corners] 0]
+            dict set sums $tree [expr {([dict exists $sums $tree] ? [dict get $sums $tree] : 0.0) + $value}]
+            dict incr counts $tree
+        }
+    }
+    set means {}
+    dict for {tree sum} $sums {
+        dict set means $tree [expr {1e12 * $sum / [dict get $counts $tree]}]
+    }
+    return $means
+}
+
+set_case_analysis 1 [get_ports scan_mode]
+create_clock -name scan_clk -period 10000 [get_ports scan_clk]
+set_propagated_clock [get_clocks scan_clk]
+estimate_parasitics -placement
+set means [scan_means]
+puts "cts: scan_clk mean arrival before padding [dict map {tree mean} $means {format %.1f $mean}]"
+set pads {}
+set step_ps 10.0
+for {set round 0} {$round < $scan_pad_rounds} {incr round} {
+    set target [tcl::mathfunc::max {*}[dict values $means]]
+    set added {}
+    dict for {tree mean} $means {
+        if {$mean >= $target - $scan_pad_tolerance_ps} continue
+        set load [dict get $branch_loads $tree]
+        set count [expr {max(1, int(($target - $mean) / $step_ps * 0.8))}]
+        for {set pad 0} {$pad < $count} {incr pad} {
+            set buffer [insert_before_load $load $branch_master "scan_pad_${tree}_[dict incr pads $tree]"]
+            $buffer setLocation {*}[[$load getInst] getLocation]
+            $buffer setPlacementStatus PLACED
+        }
+        dict set added $tree $count
+    }
+    if {![dict size $added]} break
+    estimate_parasitics -placement
+    set previous $means
+    set means [scan_means]
+    # the delay of one pad, from the tree that took the most
+    set most [lindex [lsort -stride 2 -index 1 -integer -decreasing $added] 0]
+    set step_ps [expr {max(2.0, ([dict get $means $most] - [dict get $previous $most]) / [dict get $added $most])}]
+}
+puts "cts: scan_clk mean arrival after padding [dict map {tree mean} $means {format %.1f $mean}], pads $pads"
+set_case_analysis 0 [get_ports scan_mode]
+delete_clock [get_clocks scan_clk]
 
 detailed_placement
 check_placement -verbose

@@ -11,7 +11,7 @@ read_sdc $::env(SDC_DIR)/wcp_func.sdc
 read_sdc $::env(SDC_DIR)/wcp_func_scan.sdc
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer M5
-set_routing_layers -signal $route_bottom_layer-$max_signal_layer -clock M4-$max_signal_layer
+set_routing_layers -signal $route_bottom_layer-$max_signal_layer -clock $clock_bottom_layer-$max_signal_layer
 set block [ord::get_db_block]
 
 # parasitics of the routed wires

@@ -2,7 +2,7 @@ set corners {SS}
 source $::env(FLOW_DIR)/libraries.tcl
 source $::env(FLOW_DIR)/settings_layout.tcl
 read_db $out/eco_edit.odb
-set_routing_layers -signal $route_bottom_layer-$max_signal_layer -clock M4-$max_signal_layer
+set_routing_layers -signal $route_bottom_layer-$max_signal_layer -clock $clock_bottom_layer-$max_signal_layer
 detailed_route -output_drc $out/eco_drc.rpt -verbose 1
 write_db $out/eco.odb
 

@@ -7,7 +7,7 @@ read_sdc $::env(SDC_DIR)/wcp_func.sdc
 read_sdc $::env(SDC_DIR)/wcp_func_scan.sdc
 set block [ord::get_db_block]
 
-set_routing_layers -signal $route_bottom_layer-$max_signal_layer -clock M4-$max_signal_layer
+set_routing_layers -signal $route_bottom_layer-$max_signal_layer -clock $clock_bottom_layer-$max_signal_layer
 detailed_route \
     -output_drc $out/route_detail_drc.rpt -output_maze $out/route_detail_maze.log \
     -drc_report_iter_step 5 -save_guide_updates -verbose 1

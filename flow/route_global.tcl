@@ -1,7 +1,7 @@
 set corners {SS TT FF}
 source $::env(FLOW_DIR)/libraries.tcl
 source $::env(FLOW_DIR)/settings_layout.tcl
-read_db $out/repair.odb
+read_db $out/repair_shift.odb
 set_dont_use $dont_use_cells
 set ::clock_tree_built 1
 read_sdc $::env(SDC_DIR)/wcp_func.sdc
@@ -12,7 +12,7 @@ set block [ord::get_db_block]
 
 # the functional constraints hold scan_en and scan_mode at 0, which hides their nets from repair,
 # so their buffer trees are built here with the cases lifted; the sign-off slew limit binds them too
-set_routing_layers -signal $route_bottom_layer-$max_signal_layer -clock M4-$max_signal_layer
+set_routing_layers -signal $route_bottom_layer-$max_signal_layer -clock $clock_bottom_layer-$max_signal_layer
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports scan_mode]
 estimate_parasitics -placement

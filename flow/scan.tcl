@@ -127,6 +127,51 @@ proc serpentine {entries} {
     return $result
 }
 
+# the first stage of a synchronizer would pass a metastable value out of the chain, so no chain ends on one
+proc first_stage {inst} {
+    return [regexp {sync\.meta([[$\\]|$)} [$inst getName]]
+}
+
+# chain ends
+# every chain starts and ends on a core_clk flop beside its west scan pins, so that no scan port path meets
+# the cap_clk or apb_clk tree; the lockup latches then sit where a chain first leaves the core_clk tree
+proc pin_centre {name} {
+    upvar block block
+    set box [[$block findBTerm $name] getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+set candidates [dict get $flops "core_clk H"]
+set chain_ends {}
+set taken {}
+foreach side {scan_in scan_out} {
+    for {set chain 0} {$chain < $scan_chains} {incr chain} {
+        lassign [pin_centre "$side\[$chain\]"] pin_x pin_y
+        set nearest ""
+        set best 1e18
+        foreach entry $candidates {
+            lassign $entry inst x y
+            if {[dict exists $taken $inst] || [first_stage $inst]} continue
+            set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+            if {$distance < $best} {
+                set best $distance
+                set nearest $inst
+            }
+        }
+        if {$nearest eq ""} {
+            error "scan: no core_clk flop left for the $side end of chain $chain"
+        }
+        dict set chain_ends "$side $chain" $nearest
+        dict set taken $nearest 1
+    }
+}
+set remaining {}
+foreach entry $candidates {
+    if {![dict exists $taken [lindex $entry 0]]} {
+        lappend remaining $entry
+    }
+}
+dict set flops "core_clk H" $remaining
+
 # rising-edge flops ahead of falling-edge ones in each domain, so that no falling-edge flop follows a rising one of the same clock
 set order {}
 set domains {}
@@ -150,14 +195,15 @@ set chains {}
 set start 0
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set length [expr {$base + ($chain < $extra ? 1 : 0)}]
-    lappend chains [lrange $order $start [expr {$start + $length - 1}]]
+    set head [dict get $chain_ends "scan_in $chain"]
+    set tail [dict get $chain_ends "scan_out $chain"]
+    dict set domains $head core_clk
+    dict set domains $tail core_clk
+    lappend chains [concat [list $head] [lrange $order $start [expr {$start + $length - 1}]] [list $tail]]
     incr start $length
 }
+incr total [expr {2 * $scan_chains}]
 
-# the first stage of a synchronizer would pass a metastable value out of the chain, so no chain ends on one
-proc first_stage {inst} {
-    return [regexp {sync\.meta([[$\\]|$)} [$inst getName]]
-}
 set swaps 0
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set members [lindex $chains $chain]
