@@ -75,11 +75,8 @@ $(BUILD_DIR)/route_global.stamp: FORCE | $(BUILD_DIR)
 $(BUILD_DIR)/route.stamp: FORCE | $(BUILD_DIR)
 	@$(STAMP) $@ $(FLOW_DIR)/route_detail.tcl $(SDC_DIR)/wcp_func.sdc $(SDC_DIR)/wcp_func_scan.sdc $(LAYOUT_COMMON)
 
-$(BUILD_DIR)/eco_edit.stamp: FORCE | $(BUILD_DIR)
-	@$(STAMP) $@ $(FLOW_DIR)/eco.tcl $(SDC_DIR)/wcp_func.sdc $(SDC_DIR)/wcp_func_scan.sdc $(LAYOUT_COMMON)
-
 $(BUILD_DIR)/eco.stamp: FORCE | $(BUILD_DIR)
-	@$(STAMP) $@ $(FLOW_DIR)/eco_route.tcl $(FLOW_DIR)/report.tcl $(SDC_DIR)/wcp_func.sdc $(SDC_DIR)/wcp_func_scan.sdc $(LAYOUT_COMMON)
+	@$(STAMP) $@ $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/report.tcl $(SDC_DIR)/wcp_func.sdc $(SDC_DIR)/wcp_func_scan.sdc $(LAYOUT_COMMON)
 
 $(BUILD_DIR)/final.stamp: FORCE | $(BUILD_DIR)
 	@$(STAMP) $@ $(FLOW_DIR)/finish.tcl $(FLOW_DIR)/report.tcl $(SDC_DIR)/wcp_func.sdc $(SDC_DIR)/wcp_func_scan.sdc $(LAYOUT_COMMON)
@@ -128,15 +125,10 @@ $(BUILD_DIR)/route.odb: $(BUILD_DIR)/route_global.odb $(BUILD_DIR)/route.stamp
 	$(OPENROAD) $(FLOW_DIR)/route_detail.tcl > $(BUILD_DIR)/route_detail.log 2>&1 || (tail -20 $(BUILD_DIR)/route_detail.log; exit 1)
 	@grep "DRT-0199\|Number of violations" $(BUILD_DIR)/route_detail.log | tail -2
 
-# the last hold and electrical misses mended on the routed block; not yet part of the chain to GDS,
-# since the router's pass on the edited block failed in run full_r5e
-$(BUILD_DIR)/eco_edit.odb: $(BUILD_DIR)/route.odb $(BUILD_DIR)/eco_edit.stamp
+# the last hold misses mended on the routed block, with the router redrawing only the changed nets
+$(BUILD_DIR)/eco.odb: $(BUILD_DIR)/route.odb $(BUILD_DIR)/eco.stamp
 	$(OPENROAD) $(FLOW_DIR)/eco.tcl > $(BUILD_DIR)/eco.log 2>&1 || (tail -20 $(BUILD_DIR)/eco.log; exit 1)
-	@grep "^eco:" $(BUILD_DIR)/eco.log
-
-$(BUILD_DIR)/eco.odb: $(BUILD_DIR)/eco_edit.odb $(BUILD_DIR)/eco.stamp
-	$(OPENROAD) $(FLOW_DIR)/eco_route.tcl > $(BUILD_DIR)/eco_route.log 2>&1 || (tail -20 $(BUILD_DIR)/eco_route.log; exit 1)
-	@cat $(BUILD_DIR)/eco_timing.rpt; grep "Number of violations" $(BUILD_DIR)/eco_route.log | tail -1
+	@cat $(BUILD_DIR)/eco_timing.rpt; grep "^eco:\|Number of violations" $(BUILD_DIR)/eco.log | tail -2
 
 $(BUILD_DIR)/final.odb: $(BUILD_DIR)/route.odb $(BUILD_DIR)/final.stamp
 	$(OPENROAD) $(FLOW_DIR)/finish.tcl > $(BUILD_DIR)/final.log 2>&1 || (tail -20 $(BUILD_DIR)/final.log; exit 1)

@@ -1,9 +1,6 @@
 set corners {SS TT FF}
 source $::env(FLOW_DIR)/libraries.tcl
 source $::env(FLOW_DIR)/settings_layout.tcl
-
-# one round on the routed block in the functional mode, since a session holds the constraints of one mode only;
-# the router takes the whole machine's memory (44 GB), so no second round for shift
 read_db $out/route.odb
 set_dont_use $dont_use_cells
 set ::clock_tree_built 1
@@ -20,38 +17,36 @@ extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 report_worst_slack -min -digits 1
 report_tns -min -digits 1
 
-# connections and places before the edits
+# places and connections before the edits
 set before {}
 foreach inst [$block getInsts] {
     dict set before [$inst getName] [$inst getLocation]
 }
 set pins_before {}
 foreach net [$block getNets] {
-    set pins {}
-    foreach iterm [$net getITerms] {
-        lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-    }
-    dict set pins_before [$net getName] [lsort $pins]
+    dict set pins_before [$net getName] [lsort [lmap iterm [$net getITerms] {string cat [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]]
 }
 
+# the edit session keeps every unchanged net's guides, so the router redraws only the nets whose wires are removed
 global_route -start_incremental
-
-# the scan nets are constant under the case analysis of both modes, so repair skips them,
-# while the sign-off limits still bind their slew; the cases are lifted for this repair
-unset_case_analysis [get_ports scan_mode]
-unset_case_analysis [get_ports scan_en]
-repair_design
-set_case_analysis 0 [get_ports scan_mode]
-set_case_analysis 0 [get_ports scan_en]
-
-# every port meets a buffer before any logic
-buffer_ports -inputs -outputs
 unset_dont_use $hold_buffers
-repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent 5
+repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent 2
+
+# only the new cells move in legalization
+set status {}
+foreach inst [$block getInsts] {
+    if {[dict exists $before [$inst getName]]} {
+        dict set status $inst [$inst getPlacementStatus]
+        $inst setPlacementStatus LOCKED
+    }
+}
 detailed_placement
+dict for {inst placement} $status {
+    $inst setPlacementStatus $placement
+}
 check_placement -verbose
 
-# wires of every net whose pins changed or moved are removed, and the router draws them again
+# wires of every net whose pins changed or moved
 set changed {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -63,27 +58,35 @@ foreach inst [$block getInsts] {
     }
 }
 foreach net [$block getNets] {
-    set pins {}
-    foreach iterm [$net getITerms] {
-        lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-    }
     set name [$net getName]
-    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [lsort $pins]} {
+    set pins [lsort [lmap iterm [$net getITerms] {string cat [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]]
+    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
         dict set changed $name 1
     }
 }
 set removed 0
 foreach name [dict keys $changed] {
     set net [$block findNet $name]
-    if {$net eq "NULL" || [$net isSpecial]} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-        incr removed
-    }
+    if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
+    odb::dbWire_destroy [$net getWire]
+    incr removed
 }
 puts "eco: [expr {[llength [$block getInsts]] - [dict size $before]}] cells added, [dict size $changed] nets changed, $removed wires removed"
-global_route -end_incremental -allow_congestion -congestion_report_file $out/eco_congestion.rpt
+global_route -end_incremental -congestion_report_file $out/eco_congestion.rpt
 
-# the router runs in a session of its own, without the timing data, because together they outgrow the machine
-write_db $out/eco_edit.odb
+# fewer threads than the full route, because the timing data stays loaded beside the router
+set_thread_count 6
+detailed_route -output_drc $out/eco_drc.rpt -drc_report_iter_step 5 -verbose 1
+set round 0
+while {[check_antennas -report_file $out/eco_antennas.rpt] && $round < $antenna_iterations} {
+    repair_antennas -ratio_margin 10
+    detailed_route -output_drc $out/eco_drc.rpt -drc_report_iter_step 5 -verbose 1
+    incr round
+}
+write_db $out/eco.odb
+
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+report_worst_slack -min -digits 1
+report_tns -min -digits 1
+set stage eco
+source $::env(FLOW_DIR)/report.tcl
