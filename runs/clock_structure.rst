@@ -61,3 +61,8 @@ The trace of the latest core_clk sink in ``full_r8a`` showed the two costs that 
 With the muxes fixed at their ports, the earliest core_clk sinks came 20 ps earlier, but the trunk from the west edge to the centre of the sinks now lies behind the mux, and the mean did not move. The core tree is bimodal: about 2,000 sinks arrive at 280 to 320 ps, and 14,100 of the gated ones at 340 to 360 ps, since a clone sits where a free register's leaf buffer sits but adds its own delay below it. Moving each clone up one level made the level above slower by its load and the mean later, so that attempt was dropped.
 
 In shift, the mean scan_clk arrival before padding was 368.4 ps over the core tree, 317.7 ps over the cap_clk tree and 113.2 ps over the apb_clk tree. The padding added 1, 5 and 20 buffers and brought the three means to 385.0, 389.6 and 385.0 ps.
+
+Run full_r9 after the tree
+==========================
+
+The shift hold repair stage found -83.9 ps (TNS -1,319.9 ps) at the start and left +15.0 ps with 49 hold buffers. Global routing had no overflow, with clock wires on M5 and M6 (1.99% and 7.24% of those layers), and core_clk setup at SS was -0.6 ps on 3 endpoints from the global-route estimates. Detailed routing ended with 0 violations. The whole chain from the tree stage took 3 h 2 min at 10 threads, with a peak of 44.8 GB in detailed routing. The clock report, hold report and sign-off on the routed block of this run were not run before landing.
