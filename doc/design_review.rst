@@ -57,7 +57,7 @@ The plan was reviewed before design work by working concrete cases through it. A
      - In shift, the three trees form one scan_clk domain whose skew was near 200 ps when each was balanced alone.
      - medium
      - The three trees are built to one insertion target and measured from scan_clk too.
-     - clock report of ``scripts/block_reports.py`` in shift at SS, TT and FF. Still open: the cap_clk and apb_clk trees are delayed at their roots to the core tree's mean arrival, which cleared the hold misses between the trees, but on ``final.odb`` of run full_r5 scan_clk still spread over 248 ps at SS, because it reaches the three clock muxes over unequal wires
+     - clock report of ``scripts/block_reports.py`` in shift at SS, TT and FF. Still open: the cap_clk and apb_clk trees are delayed at their roots to the core tree's mean arrival, which cleared the hold misses between the trees, on ``final.odb`` of run full_r5 scan_clk still spread over 248 ps at SS. The alignment now sits on the scan_clk branches ahead of the muxes (run full_r9, see C2)
    * - R10
      - A slice driven only by a registered tready held each beat for two handshakes, 2,048 beats a record.
      - high
@@ -68,6 +68,26 @@ The plan was reviewed before design work by working concrete cases through it. A
      - low
      - Estimate corrected; the floorplan scripts derive every position from the core size, refitted from the measured area.
      - synthesis report (16,231 um2 of standard cells at TAPS 3, so the core is 290.1 x 193.3 um) and the floorplan check on the placed design
+   * - C1
+     - A capture SRAM or the kernel SRAM on an engine gate, or on a clone of it, gets no edge while the engine is idle, so capture writes and kernel writes over APB are lost unless the gate's enable covers them.
+     - high
+     - A gate's enable covers every access of the SRAMs behind it, writes included, and each clone takes its gate's enable.
+     - each clone in ``flow/cts.tcl`` connects the enable and test-enable nets of its gate; gate simulation of the bench (sign-off gatesim) on the final netlist with the clones is not yet run
+   * - C2
+     - scan_clk insertion is the largest branch-plus-tree sum, and the branch to the cap_clk mux on the south edge cost about 206 ps at SS.
+     - medium
+     - The cap_clk branch is a buffered trunk, scan_clk takes the lowest west place, and all branches use the same buffer.
+     - the scan_clk padding of run full_r9 (mean arrivals 385.0, 389.6 and 385.0 ps over the three trees, placement estimates); the clock report in shift at SS, TT and FF on the routed block is not yet run
+   * - C3
+     - A gate one or two levels below the root loses 200 ps or more of the enable check, and free-to-gated paths lose common clock path.
+     - medium
+     - Gates are cloned per placement cluster, one level above their registers, in ICGx4.
+     - 1,033 clones in run full_r9; core_clk setup at SS -0.6 ps at global route against -89.5 ps after the tree in full_r5; the gated registers still arrive about 50 ps after the free ones (``runs/clock_structure.rst``)
+   * - C4
+     - scan_in into cap-tree chain heads missed hold by 157 ps.
+     - high
+     - Every chain starts and ends in the core_clk tree beside the west scan pins, and the remaining scan port paths get hold buffers.
+     - chain ends in ``flow/scan.tcl`` and the shift hold repair stage (+15.0 ps after it in run full_r9, placement estimates); shift hold at three corners on the routed block and the scan shift simulation are not yet run
    * - S1
      - A reset synchronizer's output fell asynchronously and reached clock-gate enables and SRAM write controls inside their setup window, so the kernel SRAM could lose a word.
      - high
