@@ -8,6 +8,8 @@ Routed layout of run `full_r5`, drawn by `flow/layout_picture.py` from `build/wc
 
 The block is **not signed off**. Run `full_r5` took the frozen RTL through scan, clock trees, repair and routing to GDS and the hand-off views, and `signoff run signoff/wcp.toml` ran on it in full twice. At commit b81cdaf 21 checks passed, and structure, crossings, rtl, slack, clocks, electrical and constrained failed. With the configuration and constraints of commit fcb7f37 on the same layout, 22 checks passed, constrained failed on a bound that the new `scan_in` false path had hidden (the constraints bound those ports since), and rtl, crossings, slack, clocks and electrical stayed open on their pending rows. `signoff/pending` lists every miss with its figure, and `runs/full_design_route.rst` gives the diagnosis of each. The flow changes made since (scan stitching, clock-mux placement, port buffers, scan-net repair) take effect at the next pass from placement.
 
+Run `full_r9` is the next pass, from synthesis at commit 1e02b1c with the core refitted to 53% (278.6 x 185.8 um, die 53,785 um2), the register names kept through synthesis, the clock-gate clones, the scan_clk branches and a shift hold repair stage. It reached detailed routing with no global-route overflow, core_clk setup at -0.6 ps from the global-route estimates and 0 routing violations. No sign-off run and none of the own reports ran on its layout before these records were written, so the table below still gives the figures of `full_r5`. `runs/clock_structure.rst` gives the tree-stage figures of `full_r9`.
+
 ## Targets and results
 
 Figures from the runs named in the last column. Run `full_r5` is the first routed pass: it starts from the frozen RTL, and its layout was built by the flow of commit b81cdaf. Sign-off figures are from `signoff run signoff/wcp.toml` on it (`runs/signoff.csv`), own figures from `make reports` on its final database with extracted parasitics.
@@ -43,8 +45,8 @@ The project needs the installed tools `signoff` (the project's sign-off; only it
 | `make ci` | the test command: model tests, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement with the constraint and floorplan checks, and `signoff run --early` on the placed database |
 | `make place` | synthesis, floorplan, power grid, global and detailed placement with timing repair, into `build/wcp/` |
 | `make views` | the rest of the flow (scan stitching, clock trees, repair, global and detailed routing, fill, extraction), the GDS and the hand-off views in `build/wcp/views/` (Liberty at SS, TT and FF, each written in a session of its own, LEF, netlist, SPEF, SDC) |
-| `make eco` | repairs the routed block (slew on the scan nets, port buffers, hold) and routes it again into `eco.odb`; not yet part of the chain to GDS, because its routing failed in run `full_r5e` |
-| `make signoff` | the whole level to GDS, `signoff run signoff/wcp.toml` in full, and the own checks: `make reports` (hold, clock and cell reports, `doc/reports.rst`), `make scan-sim`, `make reset-x` and `make floorplan-final` (`tb/gate_checks.rst`) |
+| `make eco` | repairs hold on the routed block and routes the changed nets again in the same session into `eco.odb`; not yet part of the chain to GDS, and not yet run in this form |
+| `make signoff` | the whole level to GDS, `signoff run signoff/wcp.toml` in full, and the own checks: `make reports` (hold, clock and cell reports, and the generated hold report `doc/reports.rst`; the scripts are described in `doc/report_scripts.rst`), `make scan-sim`, `make reset-x` and `make floorplan-final` (`tb/gate_checks.rst`) |
 | `make vectors` | regenerates `tests/cases/` from the reference model |
 | `make bench` | the testbench on the RTL through the sign-off command |
 | `make layout-picture` | draws `build/wcp/final.gds` into `build/wcp/final.png` |
