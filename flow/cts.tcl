@@ -261,7 +261,8 @@ for {set round 0} {$round < $scan_pad_rounds} {incr round} {
         set load [dict get $branch_loads $tree]
         set count [expr {max(1, int(($target - $mean) / $step_ps * 0.8))}]
         for {set pad 0} {$pad < $count} {incr pad} {
-            set buffer [insert_before_load $load $branch_master "scan_pad_${tree}_[dict incr pads $tree]"]
+            dict incr pads $tree
+            set buffer [insert_before_load $load $branch_master "scan_pad_${tree}_[dict get $pads $tree]"]
             $buffer setLocation {*}[[$load getInst] getLocation]
             $buffer setPlacementStatus PLACED
         }
