@@ -65,4 +65,4 @@ In shift, the mean scan_clk arrival before padding was 368.4 ps over the core tr
 Run full_r9 after the tree
 ==========================
 
-The shift hold repair stage found -83.9 ps (TNS -1,319.9 ps) at the start and left +15.0 ps with 49 hold buffers. Global routing had no overflow, with clock wires on M5 and M6 (1.99% and 7.24% of those layers), and core_clk setup at SS was -0.6 ps on 3 endpoints from the global-route estimates. Detailed routing ended with 0 violations. The whole chain from the tree stage took 3 h 2 min at 10 threads, with a peak of 44.8 GB in detailed routing. The clock report, hold report and sign-off on the routed block of this run were not run before landing.
+The shift hold repair stage found -83.9 ps (TNS -1,319.9 ps) at the start and left +15.0 ps with 49 hold buffers. Global routing had no overflow, with clock wires on M5 and M6 (1.99% and 7.24% of those layers), and core_clk setup at SS was -0.6 ps on 3 endpoints from the global-route estimates. Detailed routing ended with 0 violations. The whole chain from the tree stage took 3 h 2 min at 10 threads, with a peak of 44.8 GB in detailed routing. The finish stage first stopped on its own SPEF (STA-1670), because the pad buffers were named after the whole table of pad counts, with spaces. The tree stage now names them by their count (commit 7f6c116), and the 26 cells and nets of the routed database were renamed to those names before the finish stage ran again. On the finished block, with parasitics extracted by the platform's rules, core_clk setup at SS is +22.1 ps, cap_clk +371.5 ps and apb_clk +3,825.9 ps, and the worst func hold at SS is +37.4 ps (``final_timing.rpt`` and ``final_hold.rpt`` of the finish stage). The clock report, the hold report at three corners and the full sign-off on this layout were not run before landing.
