@@ -8,7 +8,7 @@ Routed layout of run `full_r5`, drawn by `flow/layout_picture.py` from `build/wc
 
 The block is **not signed off**. Run `full_r5` took the frozen RTL through scan, clock trees, repair and routing to GDS and the hand-off views, and `signoff run signoff/wcp.toml` ran on it in full twice. At commit b81cdaf 21 checks passed, and structure, crossings, rtl, slack, clocks, electrical and constrained failed. With the configuration and constraints of commit fcb7f37 on the same layout, 22 checks passed, constrained failed on a bound that the new `scan_in` false path had hidden (the constraints bound those ports since), and rtl, crossings, slack, clocks and electrical stayed open on their pending rows. `signoff/pending` lists every miss with its figure, and `runs/full_design_route.rst` gives the diagnosis of each. The flow changes made since (scan stitching, clock-mux placement, port buffers, scan-net repair) take effect at the next pass from placement.
 
-Run `full_r9` is the next pass, from synthesis at commit 1e02b1c with the core refitted to 53% (278.6 x 185.8 um, die 53,785 um2), the register names kept through synthesis, the clock-gate clones, the scan_clk branches and a shift hold repair stage. It routed with no global-route overflow and 0 routing violations, and its finished block meets core_clk setup at SS by +22.1 ps on extracted parasitics. No full sign-off run and none of the own reports ran on its layout before these records were written, so the table below still gives the figures of `full_r5`. `runs/clock_structure.rst` gives the tree-stage figures of `full_r9`.
+Run `full_r9` is the next pass, from synthesis at commit 1e02b1c with the core refitted to 53% (278.6 x 185.8 um, die 53,785 um2), the register names kept through synthesis, the clock-gate clones, the scan_clk branches and a shift hold repair stage. It routed with no global-route overflow and 0 routing violations, and its finished block meets core_clk setup at SS by +22.1 ps on extracted parasitics. On that block `signoff run signoff/wcp.toml --only rtl,crossings,slack,clocks,electrical` found rtl, crossings and slack (hold in both modes at every corner) passing, and electrical open on 11 slew pins and 16 `scan_out` ports without a buffer. No full sign-off run and none of the own reports ran on its layout before these records were written, so the table below still gives the figures of `full_r5`. `runs/clock_structure.rst` gives the tree-stage figures of `full_r9`.
 
 ## Targets and results
 
