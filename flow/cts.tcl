@@ -189,6 +189,144 @@ proc insert_before_load {load master name} {
     return $buffer
 }
 
+# root buffers
+# the core_clk mux beside its west port drove the wire to the tree's first buffers itself: 25 fF at 140 ps of slew,
+# and 127 ps from the port to the first buffer's output on run full_r9 (SS, extracted); a buffer of the tree's own
+# cell beside each mux now drives that wire, so that all three roots and the scan_clk paths through them match
+set root_master [$db findMaster $root_buffer]
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    error "cts: net [$net getName] has no driver"
+}
+foreach root $functional_roots {
+    set net [$block findNet $root]
+    set mux_output [net_driver $net]
+    set mux [$mux_output getInst]
+    if {![string match AO21* [[$mux getMaster] getName]]} {
+        error "cts: root net $root is driven by [$mux getName], not by its clock mux"
+    }
+    set short [odb::dbNet_create $block "${root}_mux"]
+    $short setSigType CLOCK
+    $mux_output disconnect
+    $mux_output connect $short
+    set buffer [odb::dbInst_create $block $root_master "clkroot_$root"]
+    [$buffer findITerm A] connect $short
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation {*}[$mux getLocation]
+    $buffer setPlacementStatus PLACED
+    puts "cts: root buffer [$buffer getName] beside [$mux getName] drives $root"
+}
+estimate_parasitics -placement
+
+# free-register subtrees
+# the tree builder gives the clock gates and the registers that no gate drives separate subtrees under each root and
+# balances them as sinks of the same level, so the gated registers come one gate delay later: 39 ps at SS on run
+# full_r9 (means 297.4 and 258.6 ps, extracted). A subtree that reaches no gate is padded at its top with the
+# tree's buffers until its registers' mean arrival meets the gated registers' mean.
+proc subtree_sinks {iterm} {
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+        set gated {}
+        set net [[$inst findITerm GCLK] getNet]
+        if {$net eq "NULL"} {
+            return [list {} {}]
+        }
+        foreach load [$net getITerms] {
+            if {![$load isOutputSignal]} {
+                lappend gated "[[$load getInst] getName]/[[$load getMTerm] getName]"
+            }
+        }
+        return [list {} $gated]
+    }
+    if {[string match BUF* $master]} {
+        set free {}
+        set gated {}
+        set net [[$inst findITerm Y] getNet]
+        if {$net eq "NULL"} {
+            return [list {} {}]
+        }
+        foreach load [$net getITerms] {
+            if {[$load isOutputSignal]} continue
+            lassign [subtree_sinks $load] more_free more_gated
+            lappend free {*}$more_free
+            lappend gated {*}$more_gated
+        }
+        return [list $free $gated]
+    }
+    return [list [list "[$inst getName]/[[$iterm getMTerm] getName]"] {}]
+}
+proc arrivals {} {
+    set found {}
+    dict for {clock pins} [::clock_arrival::latencies] {
+        dict for {pin corners} $pins {
+            dict set found [get_full_name $pin] [expr {1e12 * [lindex [dict values $corners] 0]}]
+        }
+    }
+    return $found
+}
+proc mean_of {names arrival} {
+    set sum 0.0
+    set count 0
+    foreach name $names {
+        if {[dict exists $arrival $name]} {
+            set sum [expr {$sum + [dict get $arrival $name]}]
+            incr count
+        }
+    }
+    if {$count == 0} {
+        error "cts: none of [llength $names] sinks has a clock arrival"
+    }
+    return [expr {$sum / $count}]
+}
+set free_master [$db findMaster $free_pad_buffer]
+foreach root $functional_roots {
+    set net [$block findNet $root]
+    set gated {}
+    set free_tops {}
+    foreach load [$net getITerms] {
+        if {[$load isOutputSignal]} continue
+        lassign [subtree_sinks $load] free more_gated
+        lappend gated {*}$more_gated
+        if {[llength $free] && ![llength $more_gated]} {
+            lappend free_tops [list $load $free]
+        }
+    }
+    if {![llength $gated] || ![llength $free_tops]} {
+        puts "cts: $root has [llength $gated] gated registers and [llength $free_tops] free subtrees, so nothing is padded"
+        continue
+    }
+    set arrival [arrivals]
+    set target [mean_of $gated $arrival]
+    foreach top $free_tops {
+        lassign $top load free
+        set mean [mean_of $free $arrival]
+        set before $mean
+        set step_ps 10.0
+        set count 0
+        for {set round 0} {$round < $free_pad_rounds && $mean < $target - $free_pad_tolerance_ps} {incr round} {
+            set add [expr {max(1, int(($target - $mean) / $step_ps * 0.8))}]
+            for {set pad 0} {$pad < $add} {incr pad} {
+                incr count
+                set buffer [insert_before_load $load $free_master "clkfree_${root}_$count"]
+                $buffer setLocation {*}[[$load getInst] getLocation]
+                $buffer setPlacementStatus PLACED
+            }
+            estimate_parasitics -placement
+            set arrival [arrivals]
+            set previous $mean
+            set mean [mean_of $free $arrival]
+            set step_ps [expr {max(2.0, ($mean - $previous) / $add)}]
+        }
+        puts [format "cts: free subtree of %s at %s, %d registers: mean %.1f -> %.1f ps against the gated mean %.1f, %d pads" \
+            $root [[$load getInst] getName] [llength $free] $before $mean $target $count]
+    }
+}
+
 set scan_gate [lindex [loads_of_port scan_clk AND2*] 0]
 if {$scan_gate eq ""} {
     error "cts: no scan clock gate on scan_clk"

@@ -14,7 +14,7 @@ set block [ord::get_db_block]
 estimate_parasitics -placement
 
 # setup at SS, first in LVT and then with SLVT allowed
-repair_design
+repair_design -slew_margin $design_slew_margin -cap_margin $design_cap_margin
 repair_timing -setup -setup_margin $setup_margin_ps -max_passes 20 -skip_last_gasp
 unset_dont_use *_ASAP7_75t_SL
 repair_timing -setup -setup_margin $setup_margin_ps -max_passes 20 -skip_last_gasp

@@ -16,7 +16,7 @@ set_routing_layers -signal $route_bottom_layer-$max_signal_layer -clock $clock_b
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports scan_mode]
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $design_slew_margin -cap_margin $design_cap_margin
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports scan_mode]
 detailed_placement
@@ -28,7 +28,7 @@ global_route -congestion_iterations 50 -congestion_report_file $out/route_global
 estimate_parasitics -global_routing
 
 # repair on the routed estimates, holding setup at SS and hold at every corner
-repair_design
+repair_design -slew_margin $design_slew_margin -cap_margin $design_cap_margin
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $out/route_global_congestion_design.rpt

@@ -247,6 +247,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
 set scan_mode [port_net scan_mode]
 set lockup_master [$db findMaster DLLx1_ASAP7_75t_L]
 set gate_master [$db findMaster AND2x2_ASAP7_75t_L]
+set port_buffer_master [$db findMaster BUFx2_ASAP7_75t_L]
 set lockups 0
 set records {}
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
@@ -301,9 +302,20 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set gate [odb::dbInst_create $block $gate_master "scan_out_gate_$chain"]
     [$gate findITerm A] connect $scan_mode
     [$gate findITerm B] connect $previous_net
-    [$gate findITerm Y] connect $out_net
     $gate setLocation {*}[$previous_inst getLocation]
     $gate setPlacementStatus PLACED
+    # the port buffers were inserted at placement, before this gate existed, so the gate reaches its port
+    # through a buffer of its own beside the pin
+    set gate_net [odb::dbNet_create $block "scan_out_gate_net_$chain"]
+    [$gate findITerm Y] connect $gate_net
+    set port_buffer [odb::dbInst_create $block $port_buffer_master "scan_out_buffer_$chain"]
+    [$port_buffer findITerm A] connect $gate_net
+    [$port_buffer findITerm Y] connect $out_net
+    lassign [pin_centre "scan_out\[$chain\]"] pin_x pin_y
+    set core [$block getCoreArea]
+    $port_buffer setLocation [expr {min(max($pin_x, [$core xMin]), [$core xMax] - [$port_buffer_master getWidth])}] \
+        [expr {min(max($pin_y, [$core yMin]), [$core yMax] - [$port_buffer_master getHeight])}]
+    $port_buffer setPlacementStatus PLACED
 
     lappend records [json::write object index $chain \
         scan_in [json::write string "scan_in\[$chain\]"] scan_out [json::write string "scan_out\[$chain\]"] \
