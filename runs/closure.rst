@@ -1,0 +1,66 @@
+=======
+Closure
+=======
+
+This record follows the block from the routed layout of run ``full_r9`` to the next pass, ``full_r10``. Sign-off figures are from ``signoff run signoff/wcp.toml``; own figures from the scripts named beside them.
+
+Run full_r9: full sign-off
+==========================
+
+The GDS and the views of ``full_r9`` were built from its finished block (``final.odb`` after the finish stage, with the 26 scan_clk pad names of the routed database renamed as the tree stage now writes them), and ``signoff run signoff/wcp.toml -j 6 --out build/signoff/r9`` ran in full on it (1 h 56 min, beside the first stages of ``full_r10``). Verdict SIGNOFF FAIL: 25 checks pass, routing, drc and record fail, clocks and electrical are open on their pending rows.
+
+.. code-block:: text
+
+   PASS lock, rebuilt, size, structure, placement, design, grid, lvs, crossings, coverage, bench, parasitics,
+        slack, corners, power, rtl, equiv, constrained, exceptions, sdc, ir, macros, gatesim, mutants, goals
+   FAIL  routing      fail rules/Min_Area/M1: 1 in .../routing/violations.txt: _018613_ at 84.537 139.167 um
+   FAIL  drc          fail rule/M1.A.1: 1 of 'Min. area of M1 : 504nm2' at (84.54, 139.17) in wcp
+   FAIL  record       the figures of runs/signoff.csv are those of full_r5 (cell area 19,024 um2, die 58,474 um2)
+   OPEN  clocks       port_skew/func/SS/core_clk: 0.045863 ns (at most 0.044445), m_axis_tdata[16]$_DFFE_PP_/CLK at 0.2457, mean 0.2915
+                      slew/func/TT and slew/shift/TT: 62.38 ps (at most 60), u_capture.u_fifo.hold_word[0][111]$_DFFE_PP_/CLK; 5 of 21133 pins
+   OPEN  electrical   slew/func/SS and slew/shift/SS: 11 pins over; worst u_capture.u_fifo.storage[1][138]$_DFFE_PP_/SI 0.362 ns (at most 0.32)
+                      port_buffers: 16 ports meet logic with no buffer or pad between: scan_out[0], scan_out[10], ...
+   figures: setup_slack_ns=0.022076 hold_slack_ns=0.005186 cell_area_um2=19448 die_area_um2=53785 power_mw=75.087
+
+The M1 minimum-area marker is one short M1 piece that the detailed router left on net ``_018613_`` (a multiplier flop's output); it is a routing defect of this layout, not of a cell.
+
+Diagnosis on the routed block
+=============================
+
+``openroad`` read ``final.odb`` with ``final.spef`` at SS and at TT in sessions of their own, split each register's arrival by the cell that drives its clock net (a clock-gate clone or a tree buffer) and traced the worst sinks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - sinks (run full_r9, extracted)
+     - SS earliest, mean, latest (ps)
+     - TT earliest, mean, latest (ps)
+   * - core_clk, 15,233 behind a gate clone
+     - 271.1, 297.4, 349.2
+     - 209.8, 230.5, 265.9
+   * - core_clk, 2,699 free
+     - 243.9, 258.6, 280.6
+     - 186.4, 201.2, 224.2
+   * - cap_clk, 3,118
+     - 167.0, 179.0, 201.8
+     - 128.4, 140.2, 161.7
+   * - apb_clk, 92
+     - 75.3, 78.0, 87.8
+     - 57.4, 60.0, 67.0
+
+Routed and extracted, the latest core_clk sink arrives at 349.2 ps, inside the 350 ps target; the placement estimate of the tree stage had read 401.9 ps. Skew is 105.3 ps, of which the free registers' early arrival accounts for most. The trace of ``m_axis_tdata[16]`` at SS shows the three causes that the next pass removes:
+
+.. code-block:: text
+
+     1    0.8   11.6    1.2  890.1 ^ core_clk (in)
+     2   23.9  136.4   54.1  944.2 ^ _207124_/Y (AO21x2_ASAP7_75t_SL)
+     1    2.2   18.2   52.9  997.2 ^ clkbuf_regs_0_/Y (BUFx16f_ASAP7_75t_SL)
+     ...
+    30   16.0   20.3   35.0 1115.4 ^ clkbuf_leaf_49_core_clock_regs/Y (BUFx16f_ASAP7_75t_SL)
+                20.4    0.8 1116.2 ^ m_axis_tdata[16]$_DFFE_PP_/CLK (SDFHx1_ASAP7_75t_L)
+
+- The clock mux beside the west port drives the wire to the two subtrees' first buffers itself: 23.9 to 25.1 fF at 136 to 145 ps of slew, so the mux takes 54 to 61 ps and the first buffer 53 to 66 ps.
+- The tree builder gives the gate clones and the free registers separate subtrees (``clkbuf_0_core_clock`` and ``clkbuf_regs_0_``) and balances them as sinks of one level, so every gated register comes one gate delay (about 39 ps) after the free ones. All 73 output-stream registers of the port-skew item that arrive early are free.
+- The cap_clk leaf that drives ``u_capture.u_fifo.hold_word[0][111]`` has 31 sinks and 32.1 fF; the far sink sees 58.7 ps of slew at TT behind 16.8 ps of wire.
+
+The 11 slew pins of electrical lie on ordinary signal nets (``u_capture.u_fifo.hold_word[0][131]`` drives the worst) that met the limit on the global-route estimates and read 12% over it extracted.
