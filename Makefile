@@ -15,7 +15,7 @@ RTL = $(wildcard rtl/*.sv) $(wildcard $(DESIGN_JSON))
 FLOW_COMMON = $(FLOW_DIR)/settings.tcl $(FLOW_DIR)/libraries.tcl
 LAYOUT_COMMON = $(FLOW_COMMON) $(FLOW_DIR)/settings_layout.tcl
 
-.PHONY: FORCE all synth floorplan pdn place_global place scan cts repair repair_shift route_global route eco final gds views signoff reports scan-sim reset-x floorplan-final ci-flow vectors model-test bench function early ci constraints floorplan-check picture layout-picture clean-flow area-account
+.PHONY: FORCE all synth floorplan pdn place_global place scan cts repair repair_shift route_global route eco final gds views signoff reports scan-sim reset-x floorplan-final ci-flow vectors model-test bench function early ci constraints floorplan-check picture layout-picture metal-picture clean-flow area-account
 
 all: place
 
@@ -171,8 +171,13 @@ ci-flow: constraints floorplan-check
 picture: $(BUILD_DIR)/place.odb
 	$(PYTHON) $(FLOW_DIR)/picture.py $(BUILD_DIR)/place.def $(BUILD_DIR)/place.png
 
-layout-picture: $(BUILD_DIR)/final.gds
-	$(PYTHON_EXE) $(FLOW_DIR)/layout_picture.py $(BUILD_DIR)/final.gds $(BUILD_DIR)/final.png
+# the routed block by unit, as the README shows it
+layout-picture: $(BUILD_DIR)/final.odb
+	$(PYTHON) $(FLOW_DIR)/picture.py $(BUILD_DIR)/final.def $(BUILD_DIR)/final.png
+
+# the routed block's metal from its GDS, M3 to M7
+metal-picture: $(BUILD_DIR)/final.gds
+	$(PYTHON_EXE) $(FLOW_DIR)/layout_picture.py $(BUILD_DIR)/final.gds $(BUILD_DIR)/final_metal.png
 
 clean-flow:
 	rm -rf $(BUILD_DIR)

@@ -1,5 +1,7 @@
 #!/usr/bin/env python3
-"""Draw the placed block as a PNG: cells coloured by unit, macros, soft blockages and pins."""
+"""Draw a placed or routed block from its DEF as a PNG: cells coloured by unit, macros, soft blockages and pins.
+
+Taps, fill and decap cells are left out, so that a routed block shows where each unit was placed."""
 
 import os
 import re
@@ -85,7 +87,7 @@ def main():
         if master.startswith("fake"):
             macros.append(box)
             continue
-        if master.startswith("TAPCELL"):
+        if master.startswith(("TAPCELL", "FILLER", "DECAP")):
             continue
         name = name.replace("\\", "")
         colour = next((colour for prefix, colour in UNITS if name.startswith(prefix)), OTHER)
