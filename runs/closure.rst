@@ -64,3 +64,41 @@ Routed and extracted, the latest core_clk sink arrives at 349.2 ps, inside the 3
 - The cap_clk leaf that drives ``u_capture.u_fifo.hold_word[0][111]`` has 31 sinks and 32.1 fF; the far sink sees 58.7 ps of slew at TT behind 16.8 ps of wire.
 
 The 11 slew pins of electrical lie on ordinary signal nets (``u_capture.u_fifo.hold_word[0][131]`` drives the worst) that met the limit on the global-route estimates and read 12% over it extracted.
+
+Run full_r10
+============
+
+Run ``full_r10`` took the flow of commit 2a2c263 from the scan stage on the placement of ``full_r9`` (synthesis, floorplan, grid and placement unchanged, their stamps matching), with ``FLOW_THREADS=10``. The whole chain to the views took 3 h 39 min, with the full sign-off of ``full_r9`` running beside it for its first two hours. Detailed routing took 2 h 26 min, and the process peaked at 47.7 GB (48.8 GB resident for the chain, with swap files under /var/cache).
+
+Tree stage (placement estimates, SS):
+
+.. code-block:: text
+
+   cts: root buffer clkroot_core_clock beside _207124_ drives core_clock
+   cts: root buffer clkroot_cap_clock beside _207105_ drives cap_clock
+   cts: root buffer clkroot_apb_clock beside _207102_ drives apb_clock
+   cts: free subtree of core_clock at clkbuf_regs_0_, 2714 registers: mean 272.5 -> 323.4 ps against the gated mean 313.2, 4 pads
+   cts: scan_clk mean arrival before padding core_clk 342.8 cap_clk 322.5 apb_clk 121.2
+   cts: scan_clk mean arrival after padding core_clk 344.6 cap_clk 352.4 apb_clk 350.7, pads cap_clk 2 apb_clk 17
+
+The padding loop overshot the gated mean by 10 ps with its fourth buffer: its step estimate comes from the previous round, and it stops only once the mean is within 3 ps below the target. A loop that stops when one more buffer would overshoot by more than it closes is the next refinement.
+
+The same two changes, tried first on the tree database of ``full_r9`` in a session of their own, took core_clk from 289.5 to 401.9 ps (mean 343.6) to 286.3 to 366.5 ps, with the free registers' mean from 306.4 to 321.9 ps and the gated registers' from 350.2 to 314.8 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage of full_r10
+     - result
+   * - scan
+     - 21,112 flops in 16 chains of 1,319 to 1,320, 7 lockup latches, one buffer on each ``scan_out`` port
+   * - repair
+     - 124,036 cells, 19,150.1 um2, 53.0%; core_clk setup -0.9 ps at SS on 3 endpoints (placement estimates); 6,775 hold buffers
+   * - repair_shift
+     - shift hold -54.7 ps (TNS -852.2) to +15.0 ps with 41 hold buffers
+   * - route_global
+     - 125,031 cells, 19,441.5 um2, 53.5%, no overflow (M2 39.4%, M6 7.7%); core_clk setup -1.2 ps on 4 endpoints
+   * - route
+     - 0 violations after the router's iterations
+   * - finish
+     - setup at SS extracted: core_clk +23.3 ps, cap_clk +365.0 ps, apb_clk +3,823.0 ps; func hold at SS +37.4 ps
