@@ -102,3 +102,58 @@ The same two changes, tried first on the tree database of ``full_r9`` in a sessi
      - 0 violations after the router's iterations
    * - finish
      - setup at SS extracted: core_clk +23.3 ps, cap_clk +365.0 ps, apb_clk +3,823.0 ps; func hold at SS +37.4 ps
+
+Own reports on full_r10
+=======================
+
+``scripts/block_reports.py --db build/wcp/final.odb --spef build/wcp/final.spef --run full_r10`` (the recipe of ``make reports``, two sessions at a time with two threads each) wrote ``doc/reports.rst``. ``scripts/check_floorplan.py --stage final`` passed 12 of 12, utilization 53.5%. ``scripts/scan_shift.py`` passed on the final netlist: 42,279 scan links, 2,656 pattern bits into every chain over 3,976 shift cycles, and ``scan_out`` low in all 32 samples with ``scan_mode`` low.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock, mode
+     - SS earliest, mean, latest (ps)
+     - insertion SS, TT, FF (ps)
+     - skew SS, TT, FF (ps)
+   * - core_clk, func
+     - 262.8, 294.7, 348.6
+     - 359.5, 285.5, 250.4
+     - 85.8, 62.3, 54.8
+   * - cap_clk, func
+     - 181.3, 204.2, 223.9
+     - 240.3, 189.2, 163.4
+     - 45.8, 38.5, 34.4
+   * - apb_clk, func
+     - 93.5, 96.1, 98.9
+     - 108.6, 82.5, 69.5
+     - 5.5, 5.6, 5.8
+   * - scan_clk over the three trees, shift
+     - 291.1, 325.2, 376.9
+     - 413.7, 310.4, 270.1
+     - 97.7, 62.3, 54.8
+
+Insertion and skew are of the worse source edge; the columns of arrivals are the rising edge. Against ``full_r9`` (same synthesis and placement, 243.9 to 349.2 ps rising at SS), core_clk skew fell from 105.3 to 85.8 ps, and the latest rising arrival stayed at 348.6 ps. Hold buffers are 3.70% of the standard-cell area (7,044 cells, 718.9 um2): 634 on macro paths, 5,209 on shift paths, 1,201 others, none on the capture inputs. The worst setup at SS through any hold buffer is +212.0 ps.
+
+Hold passes in func at every corner (+35.1, +18.4 and +4.6 ps at SS, TT and FF). In shift, with the case on ``scan_en`` lifted and ``scan_en`` given the shift input budget, 20 endpoints miss at SS by up to 21.2 ps (14 at TT and FF, -20.8 and -19.2 ps), all of them SE pins of ``u_multiply`` flops beside the west scan pins:
+
+.. code-block:: text
+
+   Startpoint: scan_en (input port clocked by scan_clk)
+   Endpoint: u_multiply.u_multiply.re_high[52]$_DFF_P_
+                  0.0    0.0   clock scan_clk (rise edge)
+                275.5  275.5   clock network delay (propagated)
+    0.8   13.1    1.2  276.7 v scan_en (in)
+   35.7   54.4   37.4  314.0 v input7747/Y (BUFx8_ASAP7_75t_L)
+          57.5    6.5  320.5 v u_multiply.u_multiply.re_high[52]$_DFF_P_/SE (SDFHx1_ASAP7_75t_L)
+                325.3  325.3   clock network delay (propagated)
+                  8.5  341.7   library hold time
+                       -21.2   slack (VIOLATED)
+
+The shift hold repair stage reached +15.0 ps on these paths from placement estimates. The global-route stage then builds the buffer tree of ``scan_en`` with its case lifted, after that repair, and the port buffer now drives these 20 flops directly. The next pass is to repair shift hold once more after that tree is built; it was not run.
+
+What the misses come down to
+============================
+
+- core_clk insertion: the latest gated registers arrive at 348.6 ps rising and 359.5 ps on the worse edge at SS. Runs ``full_r5`` (465.0 ps), ``full_r9`` (349.2 ps rising) and ``full_r10`` are three attempts with different structures; what remains is the depth of the tree under 17,936 sinks plus the clone level.
+- scan_clk insertion: scan_clk passes the scan clock gate, its branch and the mux ahead of each functional tree, and the branches are padded to the latest tree's mean, so its insertion is the core tree's plus about 55 ps. It cannot meet 350 ps until the core tree is about 55 ps shorter.
+- Skew: the gated registers alone spread from 262.8 to 348.6 ps rising at SS; the clones of the farthest clusters carry the latest arrivals.

@@ -101,13 +101,22 @@ Timing is setup at SS with the derates and uncertainty of ``constraints/wcp_func
      - 18,915
    * - 53% outline, register names kept in synthesis, gate clones, scan_clk branches, shift hold repair
      - full_r9
-     - detailed route (0 violations), finish and views running at landing
-     - -0.6 core_clk at global route
+     - GDS, views and full sign-off (25 checks pass; routing and drc fail on one M1 minimum-area piece)
+     - +22.1 core_clk, extracted
      - 0
-     - shift +15.0 after the shift repair (placement estimates)
+     - +5.2 at FF (sign-off)
+     - 0
+     - 1 (sign-off)
+     - 19,448
+   * - tree fixes from the routed trace of full_r9, from scan
+     - full_r10
+     - GDS, views, full sign-off and own reports
+     - +23.3 core_clk, extracted
+     - 0
+     - func +4.6 at FF; shift -21.2 at SS on scan_en into 20 SE pins (own report)
      - 0
      - 0 (router)
-     - 19,450 at global route
+     - 19,440
    * - ECO on the routed block of full_r5
      - full_r5e
      - detailed routing of the ECO (failed, memory and 1.2 million violations)
@@ -120,4 +129,4 @@ Timing is setup at SS with the derates and uncertainty of ``constraints/wcp_func
 
 The development netlist is a throwaway top with the real ports, wrappers and macros and rough logic of its own. Its crossing and multiplier misses are its own and say nothing about the design. The full design's figures at ``full_r2`` are the repair log's after the LVT pass. The SLVT pass was stopped after 25 minutes without progress, so no ``place.odb`` was written.
 
-Records: ``pdn_m8_over_rows.rst``, ``floorplan_checks.rst``, ``full_design_first_pass.rst``, ``full_design_place.rst``, ``full_design_layout.rst``, ``full_design_route.rst`` (runs ``full_r5``, ``full_r5e``, ``full_r6`` and ``full_r7``), ``clock_structure.rst`` (runs ``full_r8a``, ``full_r8b`` and ``full_r9``). The detailed routing of ``full_r7`` was lost with its build folder before it ended.
+Records: ``pdn_m8_over_rows.rst``, ``floorplan_checks.rst``, ``full_design_first_pass.rst``, ``full_design_place.rst``, ``full_design_layout.rst``, ``full_design_route.rst`` (runs ``full_r5``, ``full_r5e``, ``full_r6`` and ``full_r7``), ``clock_structure.rst`` (runs ``full_r8a``, ``full_r8b`` and ``full_r9``), ``closure.rst`` (the sign-off of ``full_r9`` and run ``full_r10``). The detailed routing of ``full_r7`` was lost with its build folder before it ended.
