@@ -57,7 +57,7 @@ The plan was reviewed before design work by working concrete cases through it. A
      - In shift, the three trees form one scan_clk domain whose skew was near 200 ps when each was balanced alone.
      - medium
      - The three trees are built to one insertion target and measured from scan_clk too.
-     - clock report of ``scripts/block_reports.py`` in shift at SS, TT and FF. Still open: the cap_clk and apb_clk trees are delayed at their roots to the core tree's mean arrival, which cleared the hold misses between the trees, on ``final.odb`` of run full_r5 scan_clk still spread over 248 ps at SS. The alignment now sits on the scan_clk branches ahead of the muxes (run full_r9, see C2)
+     - clock report of ``scripts/block_reports.py`` in shift at SS, TT and FF on the routed block. Still open: on run full_r10 scan_clk spreads over 97.7 ps at SS (62.3 at TT, 54.8 at FF) across the three trees against 80, down from 248 ps in full_r5, with the alignment on the scan_clk branches ahead of the muxes and the trees' mean arrivals padded to within 8 ps at the tree stage (see C2)
    * - R10
      - A slice driven only by a registered tready held each beat for two handshakes, 2,048 beats a record.
      - high
@@ -72,22 +72,22 @@ The plan was reviewed before design work by working concrete cases through it. A
      - A capture SRAM or the kernel SRAM on an engine gate, or on a clone of it, gets no edge while the engine is idle, so capture writes and kernel writes over APB are lost unless the gate's enable covers them.
      - high
      - A gate's enable covers every access of the SRAMs behind it, writes included, and each clone takes its gate's enable.
-     - each clone in ``flow/cts.tcl`` connects the enable and test-enable nets of its gate; gate simulation of the bench (sign-off gatesim) on the final netlist with the clones is not yet run
+     - each clone in ``flow/cts.tcl`` connects the enable and test-enable nets of its gate; sign-off gatesim runs the bench on the final netlist with the 1,033 clones and passes 24 of 24 items on runs full_r9 and full_r10
    * - C2
      - scan_clk insertion is the largest branch-plus-tree sum, and the branch to the cap_clk mux on the south edge cost about 206 ps at SS.
      - medium
      - The cap_clk branch is a buffered trunk, scan_clk takes the lowest west place, and all branches use the same buffer.
-     - the scan_clk padding of run full_r9 (mean arrivals 385.0, 389.6 and 385.0 ps over the three trees, placement estimates); the clock report in shift at SS, TT and FF on the routed block is not yet run
+     - the clock report in shift on the routed block of run full_r10 (``doc/reports.rst``): scan_clk insertion 413.7 ps at SS (worse edge), 310.4 at TT and 270.1 at FF, skew 97.7, 62.3 and 54.8 ps; the three branches are built from BUFx12f in SLVT on M5 to M7 and their tree-stage trace is in ``runs/closure.rst``. Still open on insertion and on skew at SS
    * - C3
      - A gate one or two levels below the root loses 200 ps or more of the enable check, and free-to-gated paths lose common clock path.
      - medium
      - Gates are cloned per placement cluster, one level above their registers, in ICGx4.
-     - 1,033 clones in run full_r9; core_clk setup at SS -0.6 ps at global route against -89.5 ps after the tree in full_r5; the gated registers still arrive about 50 ps after the free ones (``runs/clock_structure.rst``)
+     - 1,033 clones in runs full_r9 and full_r10; core_clk setup at SS -89.5 ps after the tree in full_r5, +22.1 ps (full_r9) and +23.3 ps (full_r10) routed and extracted. The free registers arrived 39 ps before the gated ones in full_r9; full_r10 pads their subtree to the gated mean, and core_clk skew at SS fell from 105.3 to 85.8 ps (``runs/closure.rst``)
    * - C4
      - scan_in into cap-tree chain heads missed hold by 157 ps.
      - high
      - Every chain starts and ends in the core_clk tree beside the west scan pins, and the remaining scan port paths get hold buffers.
-     - chain ends in ``flow/scan.tcl`` and the shift hold repair stage (+15.0 ps after it in run full_r9, placement estimates); shift hold at three corners on the routed block and the scan shift simulation are not yet run
+     - chain ends in ``flow/scan.tcl`` and the shift hold repair stage. On run full_r10: sign-off slack passes in shift at SS, TT and FF, and the scan shift simulation of the final netlist passes. The own hold report, which also times scan_en as a shift input, finds 20 SE pins beside the west scan pins 21.2 ps short at SS (20.8 at TT, 19.2 at FF): still open on that path
    * - S1
      - A reset synchronizer's output fell asynchronously and reached clock-gate enables and SRAM write controls inside their setup window, so the kernel SRAM could lose a word.
      - high
