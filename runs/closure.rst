@@ -157,3 +157,21 @@ What the misses come down to
 - core_clk insertion: the latest gated registers arrive at 348.6 ps rising and 359.5 ps on the worse edge at SS. Runs ``full_r5`` (465.0 ps), ``full_r9`` (349.2 ps rising) and ``full_r10`` are three attempts with different structures; what remains is the depth of the tree under 17,936 sinks plus the clone level.
 - scan_clk insertion: scan_clk passes the scan clock gate, its branch and the mux ahead of each functional tree, and the branches are padded to the latest tree's mean, so its insertion is the core tree's plus about 55 ps. It cannot meet 350 ps until the core tree is about 55 ps shorter.
 - Skew: the gated registers alone spread from 262.8 to 348.6 ps rising at SS; the clones of the farthest clusters carry the latest arrivals.
+
+Sign-off of full_r10
+====================
+
+``signoff run signoff/wcp.toml -j 10 --out build/signoff/wcp --record`` ran in full on the layout and views of ``full_r10`` (74 minutes, with the own reports and the scan shift simulation beside it) and renewed ``runs/signoff.csv``.
+
+.. code-block:: text
+
+   FAIL  electrical   13 of 15 items passed: nothing fails under the pending rows wcp:electrical:slew/* and wcp:electrical:port_buffers
+   FAIL  clocks       16 of 18 items passed: nothing fails under the pending rows wcp:clocks:slew/* and wcp:clocks:port_skew/*
+   FAIL  drc          fail rule/M1.A.1: 1 of 'Min. area of M1 : 504nm2' at (84.54, 139.17) in wcp; stock blocks have none
+   FAIL  routing      fail rules/Min_Area/M1: 1 in .../routing/violations.txt: _018613_ at 84.537 139.167 um
+   figures: cell_area_um2=19440 die_area_um2=53785 power_mw=75.616 setup_slack_ns=0.023343 hold_slack_ns=0.00458
+   SIGNOFF FAIL wcp (not signed off): 25 passed; failed: routing, drc, clocks, electrical; not applicable: frozen, antenna, levels, faults, record
+
+The four rows of clocks and electrical are removed, so those checks pass on this layout. Worst clock slew is 43.9 ps. IR drop is 1.77% (12.4 mV), and power is 75.6 mW.
+
+The M1 piece is at the same place as in ``full_r9``. The wire of net ``_018613_`` drops a VIA12 at (84.537, 139.167) um, beside the pins of ``rebuffer15665`` and ``_115045_``, and no pin shape covers its M1 enclosure there. The router's own check counts no violation. Since the placement there is the same in both runs, the router makes the same choice twice. The fix is an ECO that removes the net's wire on the routed block and routes it again with the piece's area in view. It was not run in this pass, and both items stay on pending rows.

@@ -4,36 +4,41 @@ Wiarton-WCP is the waveform capture and deconvolution processor of a laser pulse
 
 ![wcp routed](doc/images/wcp_routed.png)
 
-Routed layout of run `full_r5`, drawn by `flow/layout_picture.py` from `build/wcp/final.gds` with M3 to M7 shown: capture SRAMs at the south-west and south-east, the forward transform's delay SRAMs in the middle, the kernel SRAM above them and the inverse transform's delay SRAMs in the north-east.
+Routed block of run `full_r10`, drawn by `make layout-picture` (`flow/picture.py`) from its `final.def`: the nine SRAMs in dark grey with their soft pin channels in beige, cells coloured by unit (capture blue, correction green, forward transform orange, kernel multiply red, inverse transform purple, stitch teal, control olive), cells whose synthesized names carry no unit in grey, and the pins in red on the west, south and north edges. Taps, fill and decap are left out.
 
-The block is **not signed off**. Run `full_r5` took the frozen RTL through scan, clock trees, repair and routing to GDS and the hand-off views, and `signoff run signoff/wcp.toml` ran on it in full twice. At commit b81cdaf 21 checks passed, and structure, crossings, rtl, slack, clocks, electrical and constrained failed. With the configuration and constraints of commit fcb7f37 on the same layout, 22 checks passed, constrained failed on a bound that the new `scan_in` false path had hidden (the constraints bound those ports since), and rtl, crossings, slack, clocks and electrical stayed open on their pending rows. `signoff/pending` lists every miss with its figure, and `runs/full_design_route.rst` gives the diagnosis of each. The flow changes made since (scan stitching, clock-mux placement, port buffers, scan-net repair) take effect at the next pass from placement.
+The block is **not signed off**. `signoff run signoff/wcp.toml --record` ran in full on the routed block of run `full_r10` (`build/signoff/wcp`, 74 minutes at `-j 10`). The verdict was SIGNOFF FAIL, with 25 checks passing:
+- **routing and drc** fail on a single M1 piece below the minimum area on net `_018613_`, where the detailed router put a via outside any pin shape. The same piece stands in run `full_r9`, whose placement there is the same. Both checks stay open on rows of `signoff/pending`.
+- **clocks and electrical** failed only on their pending rows, which nothing fails under any more, so those rows are removed. Clock slew, port skew, slew and port buffers are all met.
+- **The own reports** miss three targets, listed under open items: clock insertion and skew at SS, and one class of shift-hold paths from `scan_en`.
 
-Run `full_r9` is the next pass, from synthesis at commit 1e02b1c with the core refitted to 53% (278.6 x 185.8 um, die 53,785 um2), the register names kept through synthesis, the clock-gate clones, the scan_clk branches and a shift hold repair stage. It routed with no global-route overflow and 0 routing violations, and its finished block meets core_clk setup at SS by +22.1 ps on extracted parasitics. On that block `signoff run signoff/wcp.toml --only rtl,crossings,slack,clocks,electrical` found rtl, crossings and slack (hold in both modes at every corner) passing, and electrical open on 11 slew pins and 16 `scan_out` ports without a buffer. No full sign-off run and none of the own reports ran on its layout before these records were written, so the table below still gives the figures of `full_r5`. `runs/clock_structure.rst` gives the tree-stage figures of `full_r9`.
+No run has yet started from an empty build folder, so no release is made.
 
 ## Targets and results
 
-Figures from the runs named in the last column. Run `full_r5` is the first routed pass: it starts from the frozen RTL, and its layout was built by the flow of commit b81cdaf. Sign-off figures are from `signoff run signoff/wcp.toml` on it (`runs/signoff.csv`), own figures from `make reports` on its final database with extracted parasitics.
+Figures of run `full_r10` (commit 2a2c263, `FLOW_THREADS=10`; synthesis, floorplan and placement shared with run `full_r9`). Sign-off figures are from `signoff run signoff/wcp.toml --record` on it (`runs/signoff.csv`), own figures from `scripts/block_reports.py` (the recipe of `make reports`) on its final database with extracted parasitics (`doc/reports.rst`).
 
-| target | specification | measured | run |
+| target | specification | measured | source |
 |---|---|---|---|
-| throughput | 1 sample a core cycle | 1.0000 (`bench_min_engine_samples_per_cycle`) | `make function` |
-| record time, capture end to last beat | at most 12,500 cycles | 11,507 cycles for 43 passes | `make function` at the frozen RTL |
-| cells | about 50,000 (limit 150,000 synthesized) | 119,516 synthesized at TAPS 3, 122,271 routed without fill and taps; at the first synthesis 119,406 at TAPS 3 and 121,991 at TAPS 4 | `full_r5`, `full_r2` |
-| standard-cell area | about 10,000 um2 planned | 16,573 um2 synthesized, 19,024 um2 routed, of which 521 um2 are hold buffers | `full_r5` |
-| utilization | 53% in a 1.5:1 core | core 290.7 x 193.9 um (56,362 um2); 48.4% routed, counting cells, taps and macros | `full_r5` |
-| setup at SS, core_clk 888.9 ps | WNS 0 | +21.2 ps, extracted | `full_r5`, sign-off |
-| hold at SS, TT and FF | met in both modes | func +16.5 ps at SS, -4.4 ps at FF (9 endpoints); shift -157 ps at SS on 11 endpoints, from `scan_in` into the first flops of the chains (-225 ps before the D inputs were cut in shift) | `full_r5`, both sign-off runs and own report |
-| hold buffers | under 10% of standard-cell area | 2.74% (5,103 cells) | `full_r5`, own report |
-| skew, each domain | at most 80 ps | core_clk 137 ps, cap_clk 58 ps, apb_clk 4 ps at SS; scan_clk across the trees 248 ps | `full_r5`, own report |
-| insertion delay | at most 350 ps | core_clk 465 ps at SS and 339 ps at FF; cap_clk and apb_clk 507 ps at SS after the delay cells that align them with core_clk | `full_r5`, own report |
-| clock slew | at most 60 ps at TT | 76.3 ps on 7 sink pins | `full_r5`, sign-off |
-| SLVT share | at most 28% of cells | 0.84% | `full_r5`, own report |
-| routing | no overflow, no DRC marker | no global-route overflow; detailed route clean after 49 iterations; sign-off routing and DRC pass (the DRC deck on 120 of 600 windows) | `full_r5`, sign-off |
-| LVS | clean | passes (ASAP7 has no LVS deck: the GDS's metal and vias traced to the cells' pins) | `full_r5`, sign-off |
-| power and IR drop | drop at most 5% | 70.3 mW on the bench's workload, 1.99% drop (13.9 mV) | `full_r5`, sign-off |
-| scan | 16 chains within 5% | 16 chains of 1,319 to 1,320 flops, 2 lockup latches; every chain shifts without a mismatch on the final netlist while all other inputs change | `full_r5`, `make scan-sim` |
-| mutants | 26 of 30, 14 of 20 in control | 29 of 30 and 18 of 20, 3 survivors listed below | `make function` at the frozen RTL |
-| coverage | 90% lines and branches | 100% lines, 99.1% branches after three written exclusions | `make function` at the frozen RTL |
+| throughput | 1 sample a core cycle | 1.0000 at the minimum over the bench runs | sign-off bench |
+| record time, capture end to last beat | at most 12,500 cycles | at most 11,507 cycles | sign-off bench |
+| cells | about 50,000 (limit 150,000 synthesized) | 118,976 synthesized at TAPS 3; 124,998 routed without taps and fill | sign-off size; own cell report |
+| standard-cell area | about 10,000 um2 planned | 19,439.5 um2 routed, 718.9 um2 of it hold buffers | own cell and hold reports |
+| utilization | 53% in a 1.5:1 core | 53.5%; core 278.64 x 185.76 um, die 282.96 x 190.08 um = 53,785 um2 against the goal of 54,000 | `make floorplan-final` recipe, sign-off goals |
+| setup at SS, core_clk 888.9 ps | WNS 0 | +23.3 ps, extracted; hold +4.6 ps at FF | sign-off slack |
+| hold at SS, TT and FF, both modes | slack at least 0 | sign-off slack passes in both modes at every corner; own report with scan_en timed as a shift input: func +35.1, +18.4, +4.6 ps, shift -21.2, -20.8, -19.2 ps (scan_en into 20 SE pins) | sign-off slack; own hold report |
+| hold buffers | under 10% of standard-cell area | 3.70% (7,044 cells); worst setup at SS through one of them +212.0 ps | own hold report |
+| skew, each domain, SS | at most 80 ps | core_clk 85.8, cap_clk 45.8, apb_clk 5.5 ps; scan_clk over the three trees 97.7 ps | own clock report |
+| insertion delay, SS | at most 350 ps | core_clk 359.5 ps (latest rising arrival 348.6), cap_clk 240.3, apb_clk 108.6 ps; scan_clk 413.7 ps | own clock report |
+| clock slew | at most 60 ps at TT | 43.9 ps at the worst sink pin | sign-off clocks |
+| port skew | 5% of the period | met for every clock | sign-off clocks |
+| SLVT share | at most 28% of cells | 1.56% | own cell report |
+| routing | no overflow, no DRC marker | no global-route overflow, 0 violations after detailed routing; sign-off routing and drc each fail on one M1 minimum-area piece (net `_018613_`), pending; the DRC deck ran on 116 of 580 windows | flow; sign-off routing and drc |
+| LVS | clean | passes (ASAP7 has no LVS deck: the GDS's metal and vias traced to the cells' pins) | sign-off lvs |
+| power and IR drop | drop at most 3% | 75.6 mW on the bench workload; 1.77% drop (12.4 mV) | sign-off power and ir |
+| slew and port buffers | sign-off electrical | every item met | sign-off electrical |
+| scan | 16 chains within 5% | 16 chains of 1,319 to 1,320 flops, 7 lockup latches; every chain shifts 2,656 pattern bits without a mismatch on the final netlist, and scan_out stays low with scan_mode low | `make scan-sim` recipe |
+| mutants | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 in control (one survivor listed below) | sign-off mutants |
+| coverage | 90% lines and branches | 100% lines, 99.5% branches after three written exclusions | sign-off coverage |
 | no unknown control output after reset | four-state simulation | passes | `make reset-x` |
 
 ## Using the repository
@@ -49,7 +54,7 @@ The project needs the installed tools `signoff` (the project's sign-off; only it
 | `make signoff` | the whole level to GDS, `signoff run signoff/wcp.toml` in full, and the own checks: `make reports` (hold, clock and cell reports, and the generated hold report `doc/reports.rst`; the scripts are described in `doc/report_scripts.rst`), `make scan-sim`, `make reset-x` and `make floorplan-final` (`tb/gate_checks.rst`) |
 | `make vectors` | regenerates `tests/cases/` from the reference model |
 | `make bench` | the testbench on the RTL through the sign-off command |
-| `make layout-picture` | draws `build/wcp/final.gds` into `build/wcp/final.png` |
+| `make layout-picture` | draws the routed block by unit from `build/wcp/final.def` into `build/wcp/final.png` (`make metal-picture` draws M3 to M7 from the GDS) |
 
 Each flow stage saves a database and is rebuilt only when the content of its inputs changes. `FLOW_THREADS` sets the thread count (4 by default, 12 in CI).
 
@@ -64,22 +69,21 @@ Each flow stage saves a database and is rebuilt only when the content of its inp
 | `constraints/`, `flow/`, `scripts/` | SDC of both modes, the Yosys and OpenROAD stage scripts, own checks |
 | `signoff/` | sign-off configuration, locked limits, pending items |
 | `runs/` | table of runs and records, sign-off figures (`runs/signoff.csv`) |
-| `views/` | hand-off views as built in run `full_r5`: abstract LEF and Liberty at SS, TT and FF |
+| `views/` | hand-off views as built in run `full_r10`: abstract LEF and Liberty at SS, TT and FF |
 
 ## Open items
 
-`signoff/pending` holds a row for each failing sign-off item and for each own check that misses. In short:
+`signoff/pending` holds a row for each own check that misses and for the one early-run item. In short:
 
-- The cell count is more than twice the planned 50,000. The seven complex multipliers and the transform delay lines dominate. TAPS is set to 3, its smallest accepted value.
-- The clock trees miss the 350 ps insertion and 80 ps skew targets (core_clk 465 and 137 ps at SS), and seven core_clk sinks see 76 ps of clock slew at TT against 60. The trees are aligned on their mean arrival, which cleared the hold misses between them in shift, but scan_clk still reaches the three clock muxes over unequal wires, so the scan_clk skew is 248 ps and three `scan_in` ports miss hold into the cap_clk tree (finding R9).
-- Hold at FF misses by 4.4 ps on 9 `m_axis_tdata` flops, the nets held constant by `scan_mode` were never repaired for slew, and no port has a buffer. The ECO stage (`make eco`) makes these repairs on the routed block, but its detailed routing of the edited block reported over a million violations halfway through its first pass and outgrew the machine's memory, so it was stopped (`runs/full_design_route.rst`). The same repairs are to move into the stages before detailed routing.
-- A chain passes from the core_clk tree to the cap_clk tree right after a synchronizer's first stage, so a lockup latch takes it on D and the crossings check fails. The scan stage now swaps such a flop with an earlier one, which takes effect at the next pass from the scan stage.
-- The rtl check pairs 2,272 RTL registers with nothing, mostly the transform delay lines renamed by synthesis, and finds 842 next states different because of them. The equivalence of the final netlist with the synthesized one is proved, and the bench passes on both netlists.
-- The core was sized for 18% of growth that did not come, so utilization is 48.4% rather than 53%. The routed standard-cell area is 19,024 um2 with 219 um2 of taps and 8,052 um2 of macros, so a 53% core is about 51,500 um2 (278 x 185 um at 1.5:1).
-- The power grid puts M8 straps over the macros only, since M8 over the rows cut the rails off from M9 (`runs/pdn_m8_over_rows.rst`). Rows reach the M9 straps directly.
+- Clock insertion and skew (own clock report, run `full_r10`, SS): core_clk 359.5 ps (latest rising arrival 348.6) and 85.8 ps, scan_clk over the three trees 413.7 and 97.7 ps, against 350 and 80. TT and FF meet both except scan_clk insertion at TT (310.4 ps meets). Three structures were tried (`runs/clock_structure.rst`, `runs/closure.rst`). The core tree's depth under 17,936 sinks and the clone level set the latest arrival. scan_clk adds its scan gate, branch and mux ahead of the same tree.
+- Shift hold with `scan_en` timed as a shift input: 20 SE pins of `u_multiply` flops beside the west scan pins miss by up to 21.2 ps at SS. The shift hold repair runs before the global-route stage builds the buffer tree of `scan_en`. The next pass repairs shift hold once more after that tree. Sign-off slack, which holds `scan_en` by case analysis, passes in shift at every corner.
+- The free-register padding at the tree stage overshot the gated mean by 10 ps, since its loop stops only once within 3 ps below the target.
+- The cell count is more than twice the planned 50,000. The seven complex multipliers and the transform delay lines dominate (area account in the specification). TAPS is set to 3, its smallest accepted value.
+- The power grid puts M8 straps over the macros only, since M8 over the rows cut the rails off from M9 (`runs/pdn_m8_over_rows.rst`).
 - Five branches stay uncovered (`tb/README.rst`): four in the capture FIFO that run only when it is full, which the specified clocks never reach, and the scan_clk arm of the clock mux, which the testbench never selects.
-- Three mutant survivors change no output at the specified clocks (`tb/README.rst`): bit 1 of the FIFO read-pointer synchronizer stuck at 0 (it changes only the full flag, at five or more words in use, and no more than three were seen), the bridge's response-capture condition inverted (the response loads one core_clk cycle late, long before the APB side reads it) and `in_first` inverted in the forward transform's tag write pointer (the pointer toggles 255 times a pass, an odd count, so it holds the same value at every first sample).
-- `make ci` stops after global placement and took about an hour in run `full_r3`. Global placement took 22 minutes at 12 threads in run `full_r5`. The whole flow to GDS took about two hours at 12 threads in run `full_r5`, and detailed routing needs 45 GB.
+- One mutant survives in control logic (`tb/README.rst`): `in_first` inverted in the forward transform's tag write pointer. The pointer toggles 255 times a pass, an odd count, so it holds the same value at every first sample.
+- `make eco` (hold repair and routing of the changed nets on the routed block, in one session) has not run in its present form. It repairs func hold only, so it would not reach the shift-hold miss above. Its first form ran out of memory in detailed routing (`runs/full_design_route.rst`).
+- The chain from the scan stage to the views took 3 h 39 min at `FLOW_THREADS=10` in run `full_r10`. Detailed routing peaked at 47.7 GB, above the machine's 48 GB less what other processes held, and ran with swap files under /var/cache. `make signoff` has not yet run end to end from an empty build folder, so no release is made.
 - There is one level, so flat timing across levels does not apply.
 
 ## RTL freeze
