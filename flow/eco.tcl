@@ -3,19 +3,16 @@ source $::env(FLOW_DIR)/libraries.tcl
 source $::env(FLOW_DIR)/settings_layout.tcl
 read_db $out/route.odb
 set_dont_use $dont_use_cells
+set_dont_use *_ASAP7_75t_SL
 set ::clock_tree_built 1
-read_sdc $::env(SDC_DIR)/wcp_func.sdc
-read_sdc $::env(SDC_DIR)/wcp_func_scan.sdc
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer M5
 set_routing_layers -signal $route_bottom_layer-$max_signal_layer -clock $clock_bottom_layer-$max_signal_layer
 set block [ord::get_db_block]
 
-# parasitics of the routed wires
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-report_worst_slack -min -digits 1
-report_tns -min -digits 1
+proc pin_list {net} {
+    lsort [lmap iterm [$net getITerms] {string cat [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
+}
 
 # places and connections before the edits
 set before {}
@@ -24,13 +21,39 @@ foreach inst [$block getInsts] {
 }
 set pins_before {}
 foreach net [$block getNets] {
-    dict set pins_before [$net getName] [lsort [lmap iterm [$net getITerms] {string cat [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]]
+    dict set pins_before [$net getName] [pin_list $net]
 }
 
-# the edit session keeps every unchanged net's guides, so the router redraws only the nets whose wires are removed
+# parasitics of the routed wires go in before the constraints, so that the mean clock arrival that they take
+# for scan_en sees the wires, and again after them, as the block reports load them. The shift constraints hold
+# scan_en at 1, which leaves the registers behind a clock gate untimed in OpenSTA, so the case is lifted and
+# scan_en gets the shift input budget, as in the block reports' shift sessions.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $out/eco_route.spef
+read_spef $out/eco_route.spef
+read_sdc $::env(SDC_DIR)/wcp_shift.sdc
+unset_case_analysis [get_ports scan_en]
+set outside [at_mean_arrival scan_clk]
+set_input_delay {*}$outside -min 0 [get_ports scan_en]
+set_input_delay {*}$outside -max 5500 [get_ports scan_en]
+read_spef $out/eco_route.spef
+report_worst_slack -min -digits 1
+report_tns -min -digits 1
+foreach corner $corners {
+    tee -file $out/eco_shift_hold_before_$corner.rpt -quiet [list report_checks -path_delay min -corner $corner -group_path_count 5 -digits 1]
+}
+
+# the edit session keeps every unchanged net's guides, so the router redraws only the nets whose wires are removed;
+# the scan_en buffer tree is built in the global-route stage, after the shift hold repair, so its last hold misses
+# at the scan enable pins are mended here
 global_route -start_incremental
+# The margin is smaller than the earlier stages' 15 ps: those repair from estimates, and here only the few
+# redrawn nets move off the extracted figures, while every hold buffer added here is another net to route.
+# On run full_r10, 4,240 endpoints of the shift session lay under 15 ps and 20 under 0 ps.
+set eco_hold_margin_ps 5
 unset_dont_use $hold_buffers
-repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent 2
+repair_timing -hold -hold_margin $eco_hold_margin_ps -max_buffer_percent 2
 
 # only the new cells move in legalization
 set status {}
@@ -59,23 +82,24 @@ foreach inst [$block getInsts] {
 }
 foreach net [$block getNets] {
     set name [$net getName]
-    set pins [lsort [lmap iterm [$net getITerms] {string cat [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]]
-    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
+    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [pin_list $net]} {
         dict set changed $name 1
     }
 }
-set removed 0
+set rerouted 0
 foreach name [dict keys $changed] {
     set net [$block findNet $name]
     if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
     odb::dbWire_destroy [$net getWire]
-    incr removed
+    incr rerouted
 }
-puts "eco: [expr {[llength [$block getInsts]] - [dict size $before]}] cells added, [dict size $changed] nets changed, $removed wires removed"
+puts "eco: [expr {[llength [$block getInsts]] - [dict size $before]}] cells added, [dict size $changed] nets changed, $rerouted wires removed"
 global_route -end_incremental -congestion_report_file $out/eco_congestion.rpt
 
-# fewer threads than the full route, because the timing data stays loaded beside the router
-set_thread_count 6
+# fewer threads than the full route, because the timing data stays loaded beside the router. On run full_r10 the
+# router took up every net again in its first pass, and held 43 GB at 20% of it with 6 threads and the timing
+# loaded, so the stage was stopped; the routing is to move into a session of its own.
+set_thread_count [expr {min($threads, 6)}]
 detailed_route -output_drc $out/eco_drc.rpt -drc_report_iter_step 5 -verbose 1
 set round 0
 while {[check_antennas -report_file $out/eco_antennas.rpt] && $round < $antenna_iterations} {
@@ -86,7 +110,12 @@ while {[check_antennas -report_file $out/eco_antennas.rpt] && $round < $antenna_
 write_db $out/eco.odb
 
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $out/eco.spef
+read_spef $out/eco.spef
 report_worst_slack -min -digits 1
 report_tns -min -digits 1
+foreach corner $corners {
+    tee -file $out/eco_shift_hold_$corner.rpt -quiet [list report_checks -path_delay min -corner $corner -group_path_count 5 -digits 1]
+}
 set stage eco
 source $::env(FLOW_DIR)/report.tcl

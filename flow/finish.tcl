@@ -8,8 +8,17 @@ read_sdc $::env(SDC_DIR)/wcp_func_scan.sdc
 set block [ord::get_db_block]
 
 # the port buffers and ties that drove scan_out before the chains were stitched drive nothing now,
-# and a net left with a port's name would give the netlist two drivers on that port, so they go
+# and a net left with a port's name would give the netlist two drivers on that port, so they go.
+# A cell is removed only with the whole wire of each of its inputs, that is when an input net reaches no
+# other pin than its driver, and that driver is removed as well (a tie or buffer chain). An idle cell on
+# a shared net stays: in runs full_r9 and full_r10 this stage removed place5748, a buffer that placement
+# had put on a flop's placeholder scan link before the stitching replaced it, and its input via on net
+# _018613_ stayed behind on M1 without its pin, a piece under the minimum area (M1.A.1).
+proc removable_driver {iterm} {
+    return [expr {[$iterm isOutputSignal] && [regexp {^(BUF|INV|TIE)} [[[$iterm getInst] getMaster] getName]]}]
+}
 set removed 0
+set kept {}
 while {1} {
     set idle {}
     foreach inst [$block getInsts] {
@@ -23,7 +32,18 @@ while {1} {
                 set loaded 1
             }
         }
-        if {!$loaded} {
+        set shared 0
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+            set net [$iterm getNet]
+            set others [lsearch -all -inline -not -exact [$net getITerms] $iterm]
+            if {[llength [$net getBTerms]] || [llength $others] > 1 || ([llength $others] == 1 && ![removable_driver [lindex $others 0]])} {
+                set shared 1
+            }
+        }
+        if {!$loaded && $shared} {
+            dict set kept [$inst getName] [[$inst getMaster] getName]
+        } elseif {!$loaded} {
             lappend idle $inst
         }
     }
@@ -42,6 +62,9 @@ while {1} {
         }
         incr removed
     }
+}
+dict for {name master} $kept {
+    puts "final: kept $name ($master), which drives nothing, since its input net serves other pins"
 }
 puts "final: $removed idle cells removed"
 
