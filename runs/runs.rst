@@ -117,6 +117,33 @@ Timing is setup at SS with the derates and uncertainty of ``constraints/wcp_func
      - 0
      - 0 (router)
      - 19,440
+   * - finish stage of 411fc62 on the routed block of full_r10
+     - full_r10f
+     - GDS, views, full sign-off and own reports (27 checks pass; routing and drc fail only on their stale pending rows)
+     - +23.3 core_clk, extracted
+     - 0
+     - func +4.6 at FF; shift -21.2 at SS on scan_en into 20 SE pins (own report)
+     - 0
+     - 0 (sign-off)
+     - 19,440
+   * - shift-mode ECO on the routed block of full_r10
+     - eco_r10
+     - repair (2 hold buffers, shift hold +1.8 estimated); detailed routing stopped at 43 GB
+     -
+     -
+     -
+     -
+     -
+     -
+   * - the whole flow from an empty build folder in a fresh clone
+     - full_r11
+     - detailed routing under way at this record; synthesis to global route equal to full_r10
+     -
+     -
+     -
+     -
+     -
+     -
    * - ECO on the routed block of full_r5
      - full_r5e
      - detailed routing of the ECO (failed, memory and 1.2 million violations)
@@ -129,4 +156,4 @@ Timing is setup at SS with the derates and uncertainty of ``constraints/wcp_func
 
 The development netlist is a throwaway top with the real ports, wrappers and macros and rough logic of its own. Its crossing and multiplier misses are its own and say nothing about the design. The full design's figures at ``full_r2`` are the repair log's after the LVT pass. The SLVT pass was stopped after 25 minutes without progress, so no ``place.odb`` was written.
 
-Records: ``pdn_m8_over_rows.rst``, ``floorplan_checks.rst``, ``full_design_first_pass.rst``, ``full_design_place.rst``, ``full_design_layout.rst``, ``full_design_route.rst`` (runs ``full_r5``, ``full_r5e``, ``full_r6`` and ``full_r7``), ``clock_structure.rst`` (runs ``full_r8a``, ``full_r8b`` and ``full_r9``), ``closure.rst`` (the sign-off of ``full_r9`` and run ``full_r10``). The detailed routing of ``full_r7`` was lost with its build folder before it ended.
+Records: ``pdn_m8_over_rows.rst``, ``floorplan_checks.rst``, ``full_design_first_pass.rst``, ``full_design_place.rst``, ``full_design_layout.rst``, ``full_design_route.rst`` (runs ``full_r5``, ``full_r5e``, ``full_r6`` and ``full_r7``), ``clock_structure.rst`` (runs ``full_r8a``, ``full_r8b`` and ``full_r9``), ``closure.rst`` (the sign-off of ``full_r9``, runs ``full_r10``, ``full_r10f``, ``eco_r10`` and ``full_r11``). The detailed routing of ``full_r7`` was lost with its build folder before it ended.

@@ -4,25 +4,25 @@ Wiarton-WCP is the waveform capture and deconvolution processor of a laser pulse
 
 ![wcp routed](doc/images/wcp_routed.png)
 
-Routed block of run `full_r10`, drawn by `make layout-picture` (`flow/picture.py`) from its `final.def`: the nine SRAMs in dark grey with their soft pin channels in beige, cells coloured by unit (capture blue, correction green, forward transform orange, kernel multiply red, inverse transform purple, stitch teal, control olive), cells whose synthesized names carry no unit in grey, and the pins in red on the west, south and north edges. Taps, fill and decap are left out.
+Routed block of run `full_r10f`, drawn by `make layout-picture` (`flow/picture.py`) from its `final.def`: the nine SRAMs in dark grey with their soft pin channels in beige, cells coloured by unit (capture blue, correction green, forward transform orange, kernel multiply red, inverse transform purple, stitch teal, control olive), cells whose synthesized names carry no unit in grey, and the pins in red on the west, south and north edges. Taps, fill and decap are left out.
 
-The block is **not signed off**. `signoff run signoff/wcp.toml --record` ran in full on the routed block of run `full_r10` (`build/signoff/wcp`, 74 minutes at `-j 10`). The verdict was SIGNOFF FAIL, with 25 checks passing:
-- **routing and drc** fail on a single M1 piece below the minimum area on net `_018613_`, where the detailed router put a via outside any pin shape. The same piece stands in run `full_r9`, whose placement there is the same. Both checks stay open on rows of `signoff/pending`.
-- **clocks and electrical** failed only on their pending rows, which nothing fails under any more, so those rows are removed. Clock slew, port skew, slew and port buffers are all met.
+The block is **not yet signed off**. `signoff run signoff/wcp.toml --record` ran in full on run `full_r10f` (`build/signoff/wcp`, 91 minutes at `-j 8`, beside other runs), which is the routed block of run `full_r10` put through the corrected finish stage. The verdict was SIGNOFF FAIL: 27 checks passed, and routing and drc failed only because their pending rows no longer matched anything.
+- **routing and drc** now find nothing. The M1 piece under the minimum area in runs `full_r9` and `full_r10` came from the finish stage. That stage removed an idle buffer after routing and left the buffer's input via on M1 without its pin (`runs/closure.rst`). The stage now keeps such a cell, and the two pending rows are removed.
+- **Every other check passes**, clocks and electrical included.
 - **The own reports** miss three targets, listed under open items: clock insertion and skew at SS, and one class of shift-hold paths from `scan_en`.
 
-No run has yet started from an empty build folder, so no release is made.
+No sign-off run has yet ended in SIGNOFF PASS, and none has yet run from an empty build folder, so no release is made.
 
 ## Targets and results
 
-Figures of run `full_r10` (commit 2a2c263, `FLOW_THREADS=10`; synthesis, floorplan and placement shared with run `full_r9`). Sign-off figures are from `signoff run signoff/wcp.toml --record` on it (`runs/signoff.csv`), own figures from `scripts/block_reports.py` (the recipe of `make reports`) on its final database with extracted parasitics (`doc/reports.rst`).
+Figures of run `full_r10f` (commit 411fc62, `FLOW_THREADS=10`; the routed database of run `full_r10`, commit 2a2c263, whose synthesis, floorplan and placement it shares with run `full_r9`, put through the finish stage of commit 411fc62). Sign-off figures are from `signoff run signoff/wcp.toml --record` on it (`runs/signoff.csv`), own figures from `scripts/block_reports.py` (the recipe of `make reports`) on its final database with extracted parasitics (`doc/reports.rst`).
 
 | target | specification | measured | source |
 |---|---|---|---|
 | throughput | 1 sample a core cycle | 1.0000 at the minimum over the bench runs | sign-off bench |
 | record time, capture end to last beat | at most 12,500 cycles | at most 11,507 cycles | sign-off bench |
-| cells | about 50,000 (limit 150,000 synthesized) | 118,976 synthesized at TAPS 3; 124,998 routed without taps and fill | sign-off size; own cell report |
-| standard-cell area | about 10,000 um2 planned | 19,439.5 um2 routed, 718.9 um2 of it hold buffers | own cell and hold reports |
+| cells | about 50,000 (limit 150,000 synthesized) | 118,976 synthesized at TAPS 3; 124,999 routed without taps and fill | sign-off size; own cell report |
+| standard-cell area | about 10,000 um2 planned | 19,439.6 um2 routed, 718.9 um2 of it hold buffers | own cell and hold reports |
 | utilization | 53% in a 1.5:1 core | 53.5%; core 278.64 x 185.76 um, die 282.96 x 190.08 um = 53,785 um2 against the goal of 54,000 | `make floorplan-final` recipe, sign-off goals |
 | setup at SS, core_clk 888.9 ps | WNS 0 | +23.3 ps, extracted; hold +4.6 ps at FF | sign-off slack |
 | hold at SS, TT and FF, both modes | slack at least 0 | sign-off slack passes in both modes at every corner; own report with scan_en timed as a shift input: func +35.1, +18.4, +4.6 ps, shift -21.2, -20.8, -19.2 ps (scan_en into 20 SE pins) | sign-off slack; own hold report |
@@ -32,7 +32,7 @@ Figures of run `full_r10` (commit 2a2c263, `FLOW_THREADS=10`; synthesis, floorpl
 | clock slew | at most 60 ps at TT | 43.9 ps at the worst sink pin | sign-off clocks |
 | port skew | 5% of the period | met for every clock | sign-off clocks |
 | SLVT share | at most 28% of cells | 1.56% | own cell report |
-| routing | no overflow, no DRC marker | no global-route overflow, 0 violations after detailed routing; sign-off routing and drc each fail on one M1 minimum-area piece (net `_018613_`), pending; the DRC deck ran on 116 of 580 windows | flow; sign-off routing and drc |
+| routing | no overflow, no DRC marker | no global-route overflow, 0 violations after detailed routing; sign-off routing and drc find nothing (the DRC deck ran on 116 of 580 windows) | flow; sign-off routing and drc |
 | LVS | clean | passes (ASAP7 has no LVS deck: the GDS's metal and vias traced to the cells' pins) | sign-off lvs |
 | power and IR drop | drop at most 3% | 75.6 mW on the bench workload; 1.77% drop (12.4 mV) | sign-off power and ir |
 | slew and port buffers | sign-off electrical | every item met | sign-off electrical |
@@ -50,7 +50,7 @@ The project needs the installed tools `signoff` (the project's sign-off; only it
 | `make ci` | the test command: model tests, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement with the constraint and floorplan checks, and `signoff run --early` on the placed database |
 | `make place` | synthesis, floorplan, power grid, global and detailed placement with timing repair, into `build/wcp/` |
 | `make views` | the rest of the flow (scan stitching, clock trees, repair, global and detailed routing, fill, extraction), the GDS and the hand-off views in `build/wcp/views/` (Liberty at SS, TT and FF, each written in a session of its own, LEF, netlist, SPEF, SDC) |
-| `make eco` | repairs hold on the routed block and routes the changed nets again in the same session into `eco.odb`; not yet part of the chain to GDS, and not yet run in this form |
+| `make eco` | repairs shift hold, with `scan_en` timed, on the routed block and routes the changed nets again in the same session into `eco.odb`. It is not part of the chain to GDS: its router took up every net and was stopped at 43 GB (`runs/closure.rst`). |
 | `make signoff` | the whole level to GDS, `signoff run signoff/wcp.toml` in full, and the own checks: `make reports` (hold, clock and cell reports, and the generated hold report `doc/reports.rst`; the scripts are described in `doc/report_scripts.rst`), `make scan-sim`, `make reset-x` and `make floorplan-final` (`tb/gate_checks.rst`) |
 | `make vectors` | regenerates `tests/cases/` from the reference model |
 | `make bench` | the testbench on the RTL through the sign-off command |
@@ -69,21 +69,21 @@ Each flow stage saves a database and is rebuilt only when the content of its inp
 | `constraints/`, `flow/`, `scripts/` | SDC of both modes, the Yosys and OpenROAD stage scripts, own checks |
 | `signoff/` | sign-off configuration, locked limits, pending items |
 | `runs/` | table of runs and records, sign-off figures (`runs/signoff.csv`) |
-| `views/` | hand-off views as built in run `full_r10`: abstract LEF and Liberty at SS, TT and FF |
+| `views/` | hand-off views as built in run `full_r10f`: abstract LEF and Liberty at SS, TT and FF |
 
 ## Open items
 
 `signoff/pending` holds a row for each own check that misses and for the one early-run item. In short:
 
-- Clock insertion and skew (own clock report, run `full_r10`, SS): core_clk 359.5 ps (latest rising arrival 348.6) and 85.8 ps, scan_clk over the three trees 413.7 and 97.7 ps, against 350 and 80. TT and FF meet both except scan_clk insertion at TT (310.4 ps meets). Three structures were tried (`runs/clock_structure.rst`, `runs/closure.rst`). The core tree's depth under 17,936 sinks and the clone level set the latest arrival. scan_clk adds its scan gate, branch and mux ahead of the same tree.
-- Shift hold with `scan_en` timed as a shift input: 20 SE pins of `u_multiply` flops beside the west scan pins miss by up to 21.2 ps at SS. The shift hold repair runs before the global-route stage builds the buffer tree of `scan_en`. The next pass repairs shift hold once more after that tree. Sign-off slack, which holds `scan_en` by case analysis, passes in shift at every corner.
+- Clock insertion and skew (own clock report, runs `full_r10` and `full_r10f`, SS): core_clk 359.5 ps (latest rising arrival 348.6) and 85.8 ps, scan_clk over the three trees 413.7 and 97.7 ps, against 350 and 80. TT and FF meet both except scan_clk insertion at TT (310.4 ps meets). Three structures were tried (`runs/clock_structure.rst`, `runs/closure.rst`). The core tree's depth under 17,936 sinks and the clone level set the latest arrival. scan_clk adds its scan gate, branch and mux ahead of the same tree.
+- Shift hold with `scan_en` timed as a shift input: 20 SE pins of `u_multiply` flops beside the west scan pins miss by up to 21.2 ps at SS. The shift hold repair runs before the global-route stage builds the buffer tree of `scan_en`. On the routed block of `full_r10`, the ECO stage's repair mended these paths with two hold buffers (+1.8 ps, estimated), but its router could not finish (below). Sign-off slack, which holds `scan_en` by case analysis, passes in shift at every corner.
 - The free-register padding at the tree stage overshot the gated mean by 10 ps, since its loop stops only once within 3 ps below the target.
 - The cell count is more than twice the planned 50,000. The seven complex multipliers and the transform delay lines dominate (area account in the specification). TAPS is set to 3, its smallest accepted value.
 - The power grid puts M8 straps over the macros only, since M8 over the rows cut the rails off from M9 (`runs/pdn_m8_over_rows.rst`).
 - Five branches stay uncovered (`tb/README.rst`): four in the capture FIFO that run only when it is full, which the specified clocks never reach, and the scan_clk arm of the clock mux, which the testbench never selects.
 - One mutant survives in control logic (`tb/README.rst`): `in_first` inverted in the forward transform's tag write pointer. The pointer toggles 255 times a pass, an odd count, so it holds the same value at every first sample.
-- `make eco` (hold repair and routing of the changed nets on the routed block, in one session) has not run in its present form. It repairs func hold only, so it would not reach the shift-hold miss above. Its first form ran out of memory in detailed routing (`runs/full_design_route.rst`).
-- The chain from the scan stage to the views took 3 h 39 min at `FLOW_THREADS=10` in run `full_r10`. Detailed routing peaked at 47.7 GB, above the machine's 48 GB less what other processes held, and ran with swap files under /var/cache. `make signoff` has not yet run end to end from an empty build folder, so no release is made.
+- `make eco` works in the shift mode now, but is not part of the chain to GDS. In one session with the timing data loaded, its detailed router took up every net again and held 43.3 GB at 20% of its first pass, and it was stopped. The router is to run in a session of its own, which has not been tried.
+- The chain from the scan stage to the views took 3 h 39 min at `FLOW_THREADS=10` in run `full_r10`. Detailed routing peaked at 47.7 GB, above the machine's 48 GB less what other processes held, and ran with swap files under /var/cache. `make signoff` has not yet run end to end from an empty build folder, so no release is made. Such a run (`full_r11`, from a fresh clone) has reproduced `full_r10`'s databases byte for byte through the placement, scan, tree and repair stages.
 - There is one level, so flat timing across levels does not apply.
 
 ## RTL freeze
