@@ -229,4 +229,4 @@ The stage is not part of the chain to GDS. What it needs next is its own session
 Run full_r11: from an empty build folder
 ========================================
 
-Run ``full_r11`` is the whole flow in a fresh clone of the repository, with an empty build folder under /var/cache, at ``FLOW_THREADS=10``. ``make route_global`` ran at commit b92d7fd, whose stage scripts, constraints and settings up to detailed routing equal those of commit 2a2c263. Synthesis, floorplan, grid, global and detailed placement, scan stitching, the tree, repair and shift repair wrote databases equal byte for byte to ``full_r10``'s. The global-route database differs from ``full_r10``'s in 16 bytes of its size, and its guides, timing report and summary line are equal. Synthesis to global route took 1 h 49 min, beside the ECO attempt and the sign-off of ``full_r10f``. Detailed routing started at 00:22 UTC.
+Run ``full_r11`` is the whole flow in a fresh clone of the repository, with an empty build folder under /var/cache, at ``FLOW_THREADS=10``. ``make route_global`` ran at commit b92d7fd, whose stage scripts, constraints and settings up to detailed routing equal those of commit 2a2c263. Synthesis, floorplan, grid, global and detailed placement, scan stitching, the tree, repair and shift repair wrote databases equal byte for byte to ``full_r10``'s. The global-route database differs from ``full_r10``'s in 16 bytes of its size, and its guides, timing report and summary line are equal. Synthesis to global route took 1 h 39 min, beside the ECO attempt and the sign-off of ``full_r10f``. Detailed routing started at 00:22 UTC.
