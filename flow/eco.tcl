@@ -96,26 +96,6 @@ foreach name [dict keys $changed] {
 puts "eco: [expr {[llength [$block getInsts]] - [dict size $before]}] cells added, [dict size $changed] nets changed, $rerouted wires removed"
 global_route -end_incremental -congestion_report_file $out/eco_congestion.rpt
 
-# fewer threads than the full route, because the timing data stays loaded beside the router. On run full_r10 the
-# router took up every net again in its first pass, and held 43 GB at 20% of it with 6 threads and the timing
-# loaded, so the stage was stopped; the routing is to move into a session of its own.
-set_thread_count [expr {min($threads, 6)}]
-detailed_route -output_drc $out/eco_drc.rpt -drc_report_iter_step 5 -verbose 1
-set round 0
-while {[check_antennas -report_file $out/eco_antennas.rpt] && $round < $antenna_iterations} {
-    repair_antennas -ratio_margin 10
-    detailed_route -output_drc $out/eco_drc.rpt -drc_report_iter_step 5 -verbose 1
-    incr round
-}
-write_db $out/eco.odb
-
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $out/eco.spef
-read_spef $out/eco.spef
-report_worst_slack -min -digits 1
-report_tns -min -digits 1
-foreach corner $corners {
-    tee -file $out/eco_shift_hold_$corner.rpt -quiet [list report_checks -path_delay min -corner $corner -group_path_count 5 -digits 1]
-}
-set stage eco
-source $::env(FLOW_DIR)/report.tcl
+# the router runs in a session of its own (flow/eco_route.tcl): in this one, with the timing data loaded beside it,
+# it took up every net again on run full_r10 and held 43 GB at 20% of its first pass with 6 threads
+write_db $out/eco_edit.odb

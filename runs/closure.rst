@@ -224,9 +224,29 @@ ECO stage on full_r10
 - With them, hold before the edits is -21.3 ps (TNS -233.0 ps) on ``u_multiply.u_multiply.re_high[52]$_DFF_P_/SE`` from ``scan_en``, the block reports' path. 4,240 endpoints lay under the 15 ps margin of the earlier stages, and 27 under 5 ps. With a 5 ps margin, ``repair_timing -hold`` added two hold buffers and ended at +1.8 ps (``RSZ-0064``: not every endpoint reached the margin). Legalization moved only the two new cells.
 - The edit session's global route (``-start_incremental`` to ``-end_incremental``) reported 7 nets changed and 1 wire removed. Its detailed router then took up every net: track assignment covered 530,698 vertical wires, against 530,763 in the full route. The process held 43.3 GB at 20% of the first pass after 8.5 minutes, with the timing data loaded beside the router, and was stopped. Nothing was written.
 
-The stage is not part of the chain to GDS. What it needs next is its own session for the router, without the timing data, as the full route has. This pass did not try that, so the ECO class stays open.
+The stage is not part of the chain to GDS. It is now split in two. ``flow/eco.tcl`` is the edit session, which ends with the incremental global route and writes ``eco_edit.odb``. ``flow/eco_route.tcl`` runs the router, the antenna rounds and the shift hold report in a session without the timing data, as the full route has. The edit session ran again on ``full_r10``'s routed block: 9 min 3 s, 3.9 GB resident, the same two hold buffers and +1.8 ps, and ``eco_edit.odb`` written. The router session has not run, so the ECO class stays open.
 
 Run full_r11: from an empty build folder
 ========================================
 
 Run ``full_r11`` is the whole flow in a fresh clone of the repository, with an empty build folder under /var/cache, at ``FLOW_THREADS=10``. ``make route_global`` ran at commit b92d7fd, whose stage scripts, constraints and settings up to detailed routing equal those of commit 2a2c263. Synthesis, floorplan, grid, global and detailed placement, scan stitching, the tree, repair and shift repair wrote databases equal byte for byte to ``full_r10``'s. The global-route database differs from ``full_r10``'s in 16 bytes of its size, and its guides, timing report and summary line are equal. Synthesis to global route took 1 h 39 min, beside the ECO attempt and the sign-off of ``full_r10f``. Detailed routing started at 00:22 UTC.
+
+Release run on full_r10f
+========================
+
+``signoff run signoff/wcp.toml -j 5 --out build/signoff/release --release`` ran at commit 98183c7 with a clean tree, on the layout and views of ``full_r10f``. It took 2 h 13 min, beside the detailed routing of ``full_r11``, with up to 25 GB of swap in use. Verdict:
+
+.. code-block:: text
+
+   PASS  lock, rebuilt, size, design, structure, placement, grid, lvs, coverage, equiv, bench, crossings, macros,
+         power, electrical, parasitics, corners, slack, ir, exceptions, clocks, constrained, sdc, routing (6 of 6),
+         gatesim, rtl, drc (3 of 3), mutants, goals, record (17 of 17)
+   figures: ... die_area_um2=53785 cell_area_um2=19440 power_mw=75.616 setup_slack_ns=0.023343 hold_slack_ns=0.00458 ...
+   SIGNOFF PASS wcp: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Commit 98183c7 is release 1.0.
+
+Run full_r11, detailed routing and after
+----------------------------------------
+
+Detailed routing of ``full_r11`` took 2 h 59 min wall time and peaked at 42.8 GB resident. It ended with 0 violations. It had 24 violations after its fourth pass where ``full_r10`` had 215, so its routes differ from ``full_r10``'s from the router's passes on, though its input database and guides are the same. Its finish stage gave core_clk setup +23.3 ps at SS extracted, and cap_clk +365.0 and apb_clk +3,823.0 ps, equal to ``full_r10f``'s to the reported digit. ``make signoff SIGNOFF_CORES=12 RUN=full_r11`` then went on from the same folder at commit 98183c7 (GDS, views, the sign-off command, and the own checks).

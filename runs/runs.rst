@@ -119,7 +119,7 @@ Timing is setup at SS with the derates and uncertainty of ``constraints/wcp_func
      - 19,440
    * - finish stage of 411fc62 on the routed block of full_r10
      - full_r10f
-     - GDS, views, full sign-off and own reports (27 checks pass; routing and drc fail only on their stale pending rows)
+     - GDS, views, full sign-off and own reports (27 checks pass; routing and drc fail only on their stale pending rows); with the rows removed, the release run ends in SIGNOFF PASS (30 checks)
      - +23.3 core_clk, extracted
      - 0
      - func +4.6 at FF; shift -21.2 at SS on scan_en into 20 SE pins (own report)
@@ -128,7 +128,7 @@ Timing is setup at SS with the derates and uncertainty of ``constraints/wcp_func
      - 19,440
    * - shift-mode ECO on the routed block of full_r10
      - eco_r10
-     - repair (2 hold buffers, shift hold +1.8 estimated); detailed routing stopped at 43 GB
+     - repair (2 hold buffers, shift hold +1.8 estimated); detailed routing in the edit session stopped at 43 GB; the split edit session ran again and wrote eco_edit.odb
      -
      -
      -
@@ -137,12 +137,12 @@ Timing is setup at SS with the derates and uncertainty of ``constraints/wcp_func
      -
    * - the whole flow from an empty build folder in a fresh clone
      - full_r11
-     - detailed routing under way at this record; synthesis to global route equal to full_r10
+     - routed clean (0 violations, 42.8 GB peak); synthesis to shift repair equal to full_r10 byte for byte; make signoff under way at this record
+     - +23.3 core_clk, extracted
+     - 0
      -
      -
-     -
-     -
-     -
+     - 0 (router)
      -
    * - ECO on the routed block of full_r5
      - full_r5e

@@ -6,16 +6,13 @@ Wiarton-WCP is the waveform capture and deconvolution processor of a laser pulse
 
 Routed block of run `full_r10f`, drawn by `make layout-picture` (`flow/picture.py`) from its `final.def`: the nine SRAMs in dark grey with their soft pin channels in beige, cells coloured by unit (capture blue, correction green, forward transform orange, kernel multiply red, inverse transform purple, stitch teal, control olive), cells whose synthesized names carry no unit in grey, and the pins in red on the west, south and north edges. Taps, fill and decap are left out.
 
-The block is **not yet signed off**. `signoff run signoff/wcp.toml --record` ran in full on run `full_r10f` (`build/signoff/wcp`, 91 minutes at `-j 8`, beside other runs), which is the routed block of run `full_r10` put through the corrected finish stage. The verdict was SIGNOFF FAIL: 27 checks passed, and routing and drc failed only because their pending rows no longer matched anything.
-- **routing and drc** now find nothing. The M1 piece under the minimum area in runs `full_r9` and `full_r10` came from the finish stage. That stage removed an idle buffer after routing and left the buffer's input via on M1 without its pin (`runs/closure.rst`). The stage now keeps such a cell, and the two pending rows are removed.
-- **Every other check passes**, clocks and electrical included.
-- **The own reports** miss three targets, listed under open items: clock insertion and skew at SS, and one class of shift-hold paths from `scan_en`.
-
-No sign-off run has yet ended in SIGNOFF PASS, and none has yet run from an empty build folder, so no release is made.
+The block is **signed off** as release 1.0 (commit 98183c7). `signoff run signoff/wcp.toml --release` ran in full on run `full_r10f` (`build/signoff/release`, 2 h 13 min at `-j 5`, beside the detailed routing of run `full_r11`) and ended in **SIGNOFF PASS**: 30 checks passed, and frozen, antenna, levels and faults had nothing to judge. No `wcp:` row stands in `signoff/pending`.
+- Run `full_r10f` is the routed block of run `full_r10` put through the corrected finish stage. In runs `full_r9` and `full_r10`, routing and drc had failed on one M1 piece under the minimum area. The finish stage had removed an idle buffer after routing and left its input via on M1 without its pin (`runs/closure.rst`). The stage now keeps such a cell.
+- **The own reports** still miss three targets, listed under open items: clock insertion and skew at SS, and one class of shift-hold paths from `scan_en`. The sign-off checks of clocks and hold pass.
 
 ## Targets and results
 
-Figures of run `full_r10f` (commit 411fc62, `FLOW_THREADS=10`; the routed database of run `full_r10`, commit 2a2c263, whose synthesis, floorplan and placement it shares with run `full_r9`, put through the finish stage of commit 411fc62). Sign-off figures are from `signoff run signoff/wcp.toml --record` on it (`runs/signoff.csv`), own figures from `scripts/block_reports.py` (the recipe of `make reports`) on its final database with extracted parasitics (`doc/reports.rst`).
+Figures of run `full_r10f` (commit 411fc62, `FLOW_THREADS=10`; the routed database of run `full_r10`, commit 2a2c263, whose synthesis, floorplan and placement it shares with run `full_r9`, put through the finish stage of commit 411fc62). Sign-off figures are from `signoff run signoff/wcp.toml --record` on it (`runs/signoff.csv`), which the `--release` run matched in its record check, own figures from `scripts/block_reports.py` (the recipe of `make reports`) on its final database with extracted parasitics (`doc/reports.rst`).
 
 | target | specification | measured | source |
 |---|---|---|---|
@@ -50,7 +47,7 @@ The project needs the installed tools `signoff` (the project's sign-off; only it
 | `make ci` | the test command: model tests, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement with the constraint and floorplan checks, and `signoff run --early` on the placed database |
 | `make place` | synthesis, floorplan, power grid, global and detailed placement with timing repair, into `build/wcp/` |
 | `make views` | the rest of the flow (scan stitching, clock trees, repair, global and detailed routing, fill, extraction), the GDS and the hand-off views in `build/wcp/views/` (Liberty at SS, TT and FF, each written in a session of its own, LEF, netlist, SPEF, SDC) |
-| `make eco` | repairs shift hold, with `scan_en` timed, on the routed block and routes the changed nets again in the same session into `eco.odb`. It is not part of the chain to GDS: its router took up every net and was stopped at 43 GB (`runs/closure.rst`). |
+| `make eco` | repairs shift hold, with `scan_en` timed, on the routed block (`flow/eco.tcl`, into `eco_edit.odb`), then routes the changed nets in a session of its own (`flow/eco_route.tcl`, into `eco.odb`). It is not part of the chain to GDS, and its router session has not yet run (`runs/closure.rst`). |
 | `make signoff` | the whole level to GDS, `signoff run signoff/wcp.toml` in full, and the own checks: `make reports` (hold, clock and cell reports, and the generated hold report `doc/reports.rst`; the scripts are described in `doc/report_scripts.rst`), `make scan-sim`, `make reset-x` and `make floorplan-final` (`tb/gate_checks.rst`) |
 | `make vectors` | regenerates `tests/cases/` from the reference model |
 | `make bench` | the testbench on the RTL through the sign-off command |
@@ -82,9 +79,13 @@ Each flow stage saves a database and is rebuilt only when the content of its inp
 - The power grid puts M8 straps over the macros only, since M8 over the rows cut the rails off from M9 (`runs/pdn_m8_over_rows.rst`).
 - Five branches stay uncovered (`tb/README.rst`): four in the capture FIFO that run only when it is full, which the specified clocks never reach, and the scan_clk arm of the clock mux, which the testbench never selects.
 - One mutant survives in control logic (`tb/README.rst`): `in_first` inverted in the forward transform's tag write pointer. The pointer toggles 255 times a pass, an odd count, so it holds the same value at every first sample.
-- `make eco` works in the shift mode now, but is not part of the chain to GDS. In one session with the timing data loaded, its detailed router took up every net again and held 43.3 GB at 20% of its first pass, and it was stopped. The router is to run in a session of its own, which has not been tried.
-- The chain from the scan stage to the views took 3 h 39 min at `FLOW_THREADS=10` in run `full_r10`. Detailed routing peaked at 47.7 GB, above the machine's 48 GB less what other processes held, and ran with swap files under /var/cache. `make signoff` has not yet run end to end from an empty build folder, so no release is made. Such a run (`full_r11`, from a fresh clone) has reproduced `full_r10`'s databases byte for byte through the placement, scan, tree and repair stages.
+- `make eco` is not part of the chain to GDS. Its edit session ran on the routed block of `full_r10`: 9 minutes, 3.9 GB, two hold buffers, +1.8 ps estimated on the `scan_en` paths. In that same session, with the timing data loaded, the detailed router took up every net again and held 43.3 GB at 20% of its first pass, so it was stopped. The router now has a session of its own, which has not yet run.
+- Run `full_r11` is `make signoff` from an empty build folder in a fresh clone at the release commit, at `FLOW_THREADS=10`. Its databases equal `full_r10`'s byte for byte up to the shift repair stage. Its detailed routing took 2 h 59 min and peaked at 42.8 GB resident, and ended with 0 violations and core_clk setup +23.3 ps at SS extracted. Its routes differ from `full_r10`'s in the detailed router's passes. Its sign-off and own checks had not ended at this revision (`runs/closure.rst`).
 - There is one level, so flat timing across levels does not apply.
+
+## Release 1.0
+
+Release 1.0 is commit 98183c7 (tag `v1.0`). `signoff run signoff/wcp.toml --release` passed on its layout, run `full_r10f`, with `runs/signoff.csv` as recorded from that layout. The hand-off views in `views/` and the figures above are that run's. The open items above stand in this release: the own clock insertion and skew targets, shift hold with `scan_en` timed, and the ECO stage's router.
 
 ## RTL freeze
 
