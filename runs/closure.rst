@@ -224,7 +224,7 @@ ECO stage on full_r10
 - With them, hold before the edits is -21.3 ps (TNS -233.0 ps) on ``u_multiply.u_multiply.re_high[52]$_DFF_P_/SE`` from ``scan_en``, the block reports' path. 4,240 endpoints lay under the 15 ps margin of the earlier stages, and 27 under 5 ps. With a 5 ps margin, ``repair_timing -hold`` added two hold buffers and ended at +1.8 ps (``RSZ-0064``: not every endpoint reached the margin). Legalization moved only the two new cells.
 - The edit session's global route (``-start_incremental`` to ``-end_incremental``) reported 7 nets changed and 1 wire removed. Its detailed router then took up every net: track assignment covered 530,698 vertical wires, against 530,763 in the full route. The process held 43.3 GB at 20% of the first pass after 8.5 minutes, with the timing data loaded beside the router, and was stopped. Nothing was written.
 
-The stage is not part of the chain to GDS. It is now split in two. ``flow/eco.tcl`` is the edit session, which ends with the incremental global route and writes ``eco_edit.odb``. ``flow/eco_route.tcl`` runs the router, the antenna rounds and the shift hold report in a session without the timing data, as the full route has. The edit session ran again on ``full_r10``'s routed block: 9 min 3 s, 3.9 GB resident, the same two hold buffers and +1.8 ps, and ``eco_edit.odb`` written. The router session has not run, so the ECO class stays open.
+The stage is not part of the chain to GDS. It is now split in two. ``flow/eco.tcl`` is the edit session, which ends with the incremental global route and writes ``eco_edit.odb``. ``flow/eco_route.tcl`` runs the router, the antenna rounds and the shift hold report in a session without the timing data, as the full route has. The edit session ran again on ``full_r10``'s routed block: 9 min 3 s, 3.9 GB resident, the same two hold buffers and +1.8 ps, and ``eco_edit.odb`` written. The router session then ran on ``eco_edit.odb`` at 4 threads, beside the sign-off of ``full_r11``. Pin access and track assignment took 25 minutes. Its first pass counted 0 violations at 10% and 20%, and 1,309,258 at 30% after 27 minutes, with 31.4 GB in use. That is the pattern of ``full_r5e``'s 1,226,862, and it was stopped as not converging. The full route of ``full_r10`` had 6,322 at the same point. Track assignment again covered every net's guide, so the router seems to draw each net anew along its guide beside the wire it already has. That would make shorts in the thousands per percent, but it is a reading of the counts, not a finding: neither the marker file nor the guides were examined. The next try is to delete the guides of the unchanged nets before the router runs, or to give them a fixed status. The ECO class stays open.
 
 Run full_r11: from an empty build folder
 ========================================

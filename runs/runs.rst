@@ -128,7 +128,7 @@ Timing is setup at SS with the derates and uncertainty of ``constraints/wcp_func
      - 19,440
    * - shift-mode ECO on the routed block of full_r10
      - eco_r10
-     - repair (2 hold buffers, shift hold +1.8 estimated); detailed routing in the edit session stopped at 43 GB; the split edit session ran again and wrote eco_edit.odb
+     - repair (2 hold buffers, shift hold +1.8 estimated); detailed routing in the edit session stopped at 43 GB; the router session of the split stage stopped at 1.3 million violations
      -
      -
      -

@@ -47,7 +47,7 @@ The project needs the installed tools `signoff` (the project's sign-off; only it
 | `make ci` | the test command: model tests, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement with the constraint and floorplan checks, and `signoff run --early` on the placed database |
 | `make place` | synthesis, floorplan, power grid, global and detailed placement with timing repair, into `build/wcp/` |
 | `make views` | the rest of the flow (scan stitching, clock trees, repair, global and detailed routing, fill, extraction), the GDS and the hand-off views in `build/wcp/views/` (Liberty at SS, TT and FF, each written in a session of its own, LEF, netlist, SPEF, SDC) |
-| `make eco` | repairs shift hold, with `scan_en` timed, on the routed block (`flow/eco.tcl`, into `eco_edit.odb`), then routes the changed nets in a session of its own (`flow/eco_route.tcl`, into `eco.odb`). It is not part of the chain to GDS, and its router session has not yet run (`runs/closure.rst`). |
+| `make eco` | repairs shift hold, with `scan_en` timed, on the routed block (`flow/eco.tcl`, into `eco_edit.odb`), then routes the changed nets in a session of its own (`flow/eco_route.tcl`, into `eco.odb`). It is not part of the chain to GDS, and its router session does not yet converge (`runs/closure.rst`). |
 | `make signoff` | the whole level to GDS, `signoff run signoff/wcp.toml` in full, and the own checks: `make reports` (hold, clock and cell reports, and the generated hold report `doc/reports.rst`; the scripts are described in `doc/report_scripts.rst`), `make scan-sim`, `make reset-x` and `make floorplan-final` (`tb/gate_checks.rst`) |
 | `make vectors` | regenerates `tests/cases/` from the reference model |
 | `make bench` | the testbench on the RTL through the sign-off command |
@@ -79,7 +79,7 @@ Each flow stage saves a database and is rebuilt only when the content of its inp
 - The power grid puts M8 straps over the macros only, since M8 over the rows cut the rails off from M9 (`runs/pdn_m8_over_rows.rst`).
 - Five branches stay uncovered (`tb/README.rst`): four in the capture FIFO that run only when it is full, which the specified clocks never reach, and the scan_clk arm of the clock mux, which the testbench never selects.
 - One mutant survives in control logic (`tb/README.rst`): `in_first` inverted in the forward transform's tag write pointer. The pointer toggles 255 times a pass, an odd count, so it holds the same value at every first sample.
-- `make eco` is not part of the chain to GDS. Its edit session ran on the routed block of `full_r10`: 9 minutes, 3.9 GB, two hold buffers, +1.8 ps estimated on the `scan_en` paths. In that same session, with the timing data loaded, the detailed router took up every net again and held 43.3 GB at 20% of its first pass, so it was stopped. The router now has a session of its own, which has not yet run.
+- `make eco` is not part of the chain to GDS. Its edit session ran on the routed block of `full_r10`: 9 minutes, 3.9 GB, two hold buffers, +1.8 ps estimated on the `scan_en` paths. In that same session, with the timing data loaded, the detailed router took up every net again and held 43.3 GB at 20% of its first pass, so it was stopped. The router now has a session of its own. That session ran once and counted 1.3 million violations at 30% of its first pass, like the first ECO attempt of `full_r5e`, and it was stopped (`runs/closure.rst`).
 - Run `full_r11` is `make signoff` from an empty build folder in a fresh clone at the release commit, at `FLOW_THREADS=10`. Its databases equal `full_r10`'s byte for byte up to the shift repair stage. Its detailed routing took 2 h 59 min and peaked at 42.8 GB resident, and ended with 0 violations and core_clk setup +23.3 ps at SS extracted. Its routes differ from `full_r10`'s in the detailed router's passes. Its sign-off and own checks had not ended at this revision (`runs/closure.rst`).
 - There is one level, so flat timing across levels does not apply.
 
