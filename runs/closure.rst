@@ -250,3 +250,19 @@ Run full_r11, detailed routing and after
 ----------------------------------------
 
 Detailed routing of ``full_r11`` took 2 h 59 min wall time and peaked at 42.8 GB resident. It ended with 0 violations. It had 24 violations after its fourth pass where ``full_r10`` had 215, so its routes differ from ``full_r10``'s from the router's passes on, though its input database and guides are the same. Its finish stage gave core_clk setup +23.3 ps at SS extracted, and cap_clk +365.0 and apb_clk +3,823.0 ps, equal to ``full_r10f``'s to the reported digit. ``make signoff SIGNOFF_CORES=12 RUN=full_r11`` then went on from the same folder at commit 98183c7 (GDS, views, the sign-off command, and the own checks).
+
+``make signoff`` of ``full_r11`` ended at 04:50 UTC, 1 h 35 min after detailed routing and 6 h 15 min after the clone, beside the release run and the ECO router session:
+
+.. code-block:: text
+
+   PASS  rebuilt, size, structure, placement, design, grid, crossings, bench, coverage, electrical, parasitics,
+         slack, corners, lvs, equiv, macros, power, rtl, exceptions, clocks, constrained, sdc, ir, gatesim, drc,
+         mutants, routing (6 of 6), goals, record (17 of 17)
+   figures: ... die_area_um2=53785 cell_area_um2=19440 power_mw=75.616 setup_slack_ns=0.023343 hold_slack_ns=0.00458 ...
+   SIGNOFF PASS wcp: 29 passed; not applicable: lock, frozen, antenna, levels, faults
+   block_reports: hold FAIL      (shift, scan_en into 20 SE pins, -21.2 ps at SS)
+   block_reports: clocks FAIL    (insertion and skew targets at SS)
+   scan_shift: PASS; reset_x: PASS (self-test flags m_axis_tvalid); check_floorplan: 12 passed, 0 failed
+   make: *** [Makefile:221: signoff] Error 1
+
+The lock check has nothing to compare in a clone that stands outside the project's folder. The sign-off figures equal those of ``full_r10f``, and the generated ``doc/reports.rst`` differs from ``full_r10f``'s only in its header, which names run ``full_r11`` and commit 98183c7. The target fails on the own reports' two misses, which stay open.

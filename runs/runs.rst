@@ -137,7 +137,7 @@ Timing is setup at SS with the derates and uncertainty of ``constraints/wcp_func
      -
    * - the whole flow from an empty build folder in a fresh clone
      - full_r11
-     - routed clean (0 violations, 42.8 GB peak); synthesis to shift repair equal to full_r10 byte for byte; make signoff under way at this record
+     - make signoff from an empty build folder: SIGNOFF PASS (29 checks, record 17 of 17), own reports as full_r10f; synthesis to shift repair equal to full_r10 byte for byte
      - +23.3 core_clk, extracted
      - 0
      -

@@ -80,12 +80,12 @@ Each flow stage saves a database and is rebuilt only when the content of its inp
 - Five branches stay uncovered (`tb/README.rst`): four in the capture FIFO that run only when it is full, which the specified clocks never reach, and the scan_clk arm of the clock mux, which the testbench never selects.
 - One mutant survives in control logic (`tb/README.rst`): `in_first` inverted in the forward transform's tag write pointer. The pointer toggles 255 times a pass, an odd count, so it holds the same value at every first sample.
 - `make eco` is not part of the chain to GDS. Its edit session ran on the routed block of `full_r10`: 9 minutes, 3.9 GB, two hold buffers, +1.8 ps estimated on the `scan_en` paths. In that same session, with the timing data loaded, the detailed router took up every net again and held 43.3 GB at 20% of its first pass, so it was stopped. The router now has a session of its own. That session ran once and counted 1.3 million violations at 30% of its first pass, like the first ECO attempt of `full_r5e`, and it was stopped (`runs/closure.rst`).
-- Run `full_r11` is `make signoff` from an empty build folder in a fresh clone at the release commit, at `FLOW_THREADS=10`. Its databases equal `full_r10`'s byte for byte up to the shift repair stage. Its detailed routing took 2 h 59 min and peaked at 42.8 GB resident, and ended with 0 violations and core_clk setup +23.3 ps at SS extracted. Its routes differ from `full_r10`'s in the detailed router's passes. Its sign-off and own checks had not ended at this revision (`runs/closure.rst`).
+- Run `full_r11` is `make signoff` from an empty build folder, in a fresh clone at the release commit 98183c7, at `FLOW_THREADS=10`. It took 6 h 15 min beside other runs, and detailed routing peaked at 42.8 GB resident. Its sign-off step ended in SIGNOFF PASS (29 checks; lock had nothing to compare in a clone), and the record check matched `runs/signoff.csv` on all 17 items, with the same setup, hold, area and power figures as `full_r10f`. Its own reports equal `full_r10f`'s, and `doc/reports.rst` is the one it generated. The make target exits non-zero because the own reports miss the clock and shift-hold targets above, while scan-sim, reset-x and floorplan-final pass.
 - There is one level, so flat timing across levels does not apply.
 
 ## Release 1.0
 
-Release 1.0 is commit 98183c7 (tag `v1.0`). `signoff run signoff/wcp.toml --release` passed on its layout, run `full_r10f`, with `runs/signoff.csv` as recorded from that layout. The hand-off views in `views/` and the figures above are that run's. The open items above stand in this release: the own clock insertion and skew targets, shift hold with `scan_en` timed, and the ECO stage's router.
+Release 1.0 is commit 98183c7 (tag `v1.0`). `signoff run signoff/wcp.toml --release` passed on its layout, run `full_r10f`, with `runs/signoff.csv` as recorded from that layout. `make signoff` from an empty build folder in a fresh clone of that commit (run `full_r11`) reproduced the figures, and its record check matched all 17 items. The hand-off views in `views/` and the figures above are that run's. The open items above stand in this release: the own clock insertion and skew targets, shift hold with `scan_en` timed, and the ECO stage's router.
 
 ## RTL freeze
 
