@@ -125,13 +125,14 @@ $(BUILD_DIR)/route.odb: $(BUILD_DIR)/route_global.odb $(BUILD_DIR)/route.stamp
 	$(OPENROAD) $(FLOW_DIR)/route_detail.tcl > $(BUILD_DIR)/route_detail.log 2>&1 || (tail -20 $(BUILD_DIR)/route_detail.log; exit 1)
 	@grep "DRT-0199\|Number of violations" $(BUILD_DIR)/route_detail.log | tail -2
 
-# the last hold misses mended on the routed block, with the router redrawing only the changed nets
+# the last hold misses mended on the routed block, with the router redrawing only the changed nets;
+# the finish stage takes its database
 $(BUILD_DIR)/eco.odb: $(BUILD_DIR)/route.odb $(BUILD_DIR)/eco.stamp
 	$(OPENROAD) $(FLOW_DIR)/eco.tcl > $(BUILD_DIR)/eco.log 2>&1 || (tail -20 $(BUILD_DIR)/eco.log; exit 1)
 	$(OPENROAD) $(FLOW_DIR)/eco_route.tcl > $(BUILD_DIR)/eco_route.log 2>&1 || (tail -20 $(BUILD_DIR)/eco_route.log; exit 1)
 	@cat $(BUILD_DIR)/eco_timing.rpt; grep "^eco:" $(BUILD_DIR)/eco.log; grep "Number of violations" $(BUILD_DIR)/eco_route.log | tail -1
 
-$(BUILD_DIR)/final.odb: $(BUILD_DIR)/route.odb $(BUILD_DIR)/final.stamp
+$(BUILD_DIR)/final.odb: $(BUILD_DIR)/eco.odb $(BUILD_DIR)/final.stamp
 	$(OPENROAD) $(FLOW_DIR)/finish.tcl > $(BUILD_DIR)/final.log 2>&1 || (tail -20 $(BUILD_DIR)/final.log; exit 1)
 	@cat $(BUILD_DIR)/final_timing.rpt; grep "^final:" $(BUILD_DIR)/final.log
 
@@ -185,6 +186,8 @@ clean-flow:
 
 # verification
 SIGNOFF_CORES ?= 4
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv from the run
+SIGNOFF_FLAGS ?=
 SIGNOFF = signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_CORES)
 
 vectors:
@@ -220,7 +223,7 @@ floorplan-final: $(BUILD_DIR)/final.odb
 # the whole level from a clean checkout to GDS, the sign-off command and the own checks; every step runs, and any failure fails the target
 signoff: $(BUILD_DIR)/final.gds $(BUILD_DIR)/views/wcp_SS.lib
 	@status=0; \
-	$(SIGNOFF) --out build/signoff/wcp || status=1; \
+	$(SIGNOFF) $(SIGNOFF_FLAGS) --out build/signoff/wcp || status=1; \
 	$(MAKE) --no-print-directory reports || status=1; \
 	$(MAKE) --no-print-directory scan-sim || status=1; \
 	$(MAKE) --no-print-directory reset-x || status=1; \

@@ -44,7 +44,7 @@ foreach corner $corners {
     tee -file $out/eco_shift_hold_before_$corner.rpt -quiet [list report_checks -path_delay min -corner $corner -group_path_count 5 -digits 1]
 }
 
-# the edit session keeps every unchanged net's guides, so the router redraws only the nets whose wires are removed;
+# the router session (flow/eco_route.tcl) redraws only the nets whose wires are removed here, with every other wire held;
 # the scan_en buffer tree is built in the global-route stage, after the shift hold repair, so its last hold misses
 # at the scan enable pins are mended here
 global_route -start_incremental

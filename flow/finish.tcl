@@ -1,7 +1,7 @@
 set corners {SS}
 source $::env(FLOW_DIR)/libraries.tcl
 source $::env(FLOW_DIR)/settings_layout.tcl
-read_db $out/route.odb
+read_db $out/eco.odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC_DIR)/wcp_func.sdc
 read_sdc $::env(SDC_DIR)/wcp_func_scan.sdc
