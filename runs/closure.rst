@@ -266,3 +266,29 @@ Detailed routing of ``full_r11`` took 2 h 59 min wall time and peaked at 42.8 GB
    make: *** [Makefile:221: signoff] Error 1
 
 The lock check has nothing to compare in a clone that stands outside the project's folder. The sign-off figures equal those of ``full_r10f``, and the generated ``doc/reports.rst`` differs from ``full_r10f``'s only in its header, which names run ``full_r11`` and commit 98183c7. The target fails on the own reports' two misses, which stay open.
+
+ECO router on full_r10's edit database (eco_r10b)
+=================================================
+
+The router session ran again on the edit database of ``full_r10`` (``eco_edit.odb``: two hold buffers, 5 nets without a wire), in the same folder as before, at ``FLOW_THREADS=6`` and then 10. Each try below changed one thing, for the reason that the try before it showed.
+
+1. Only the 5 nets without a wire kept their guides, and the guides of the 126,046 routed nets were cleared. The router read 94 guides, and track assignment handled 30 wires instead of 911,000. Pin access took 14 minutes. The first pass then counted 0 violations at 10% and 20%, 1,309,258 at 30%, and 3,354,235 at its end after 46 minutes, with 45.6 GB in use. It printed zero-length segments (``Error2: bp.y() >= ep.y()``) and ended on signal 11. The markers lie on nets that the router was not routing (its warnings name ``net15425``, ``net15098``, ``net15287`` and others). The one marker looked at, on ``net15425`` at (51.804, 151.146) to (51.822, 151.169) um on M3, sits where the DEF of the same database writes a wire end with zero extension (``( * * 0 )``). So the router draws markers on its own earlier wires when it reads them back. The 1.3 million of ``full_r5e`` and of the previous try came from this, and not from the guides.
+2. Every routed net was held as special wires of its exact shapes, read from its wire through ``dbWirePathItr``: 2,272,248 shapes, in 29 seconds. The router reads special wires as fixed shapes. It stopped at once on ``DRT-0218`` for the guides of the held nets, so those guides were cleared as well.
+3. The router then routed the 5 nets in 11 seconds with 0 violations. It crashed while it wrote the access points back (``dbITerm::setAccessPoint`` in the writer's ``updateDbAccessPoints``), since its pin access now covered only the pins of the nets it routed.
+4. ``-no_pin_access`` stopped in ``GuideProcessor::coverPins`` on an assertion, since the two new cells had no access points. That try was dropped. Instead, the session clears the full route's access points and pin access indices before the router runs.
+5. The router then ended cleanly, but the session's own check failed: the router rewrites the wire of every net when it ends, and the wires of all 126,046 held nets were gone. Each held net's wire is now detached while the router runs and attached again afterwards, and the check confirms that each wire is back with its length unchanged. That is the check seen failing on a bad case.
+6. With that (commit a4d3a84), the session routed the 5 nets with 0 violations, found 0 antenna violations, wrote ``eco.odb`` and reported shift hold with ``scan_en`` timed, from the extracted wires: worst +6.0 ps, total negative slack 0. It took 6 min 22 s, with 7.1 GB peak resident, at 10 threads.
+
+The finish stage now reads ``eco.odb``, so the ECO stage is part of the chain to GDS. ``make signoff SIGNOFF_FLAGS=--record`` renews ``runs/signoff.csv`` from the run.
+
+Run full_r11e: the ECO stage in the chain
+=========================================
+
+Run ``full_r11e`` is ``make signoff SIGNOFF_CORES=12 RUN=full_r11e SIGNOFF_FLAGS=--record`` at ``FLOW_THREADS=10`` in the clone and build folder of ``full_r11``, after the clone was brought to commit a4d3a84. The stamps of the stages up to detailed routing were unchanged, so make started from ``full_r11``'s routed database with the ECO stage:
+
+- The edit session (6 min 38 s) read -21.3 ps (TNS -233.0 ps) on the ``scan_en`` paths, as on ``full_r10``. It added the same two hold buffers, changed 4 nets and left 5 nets without a wire.
+- The router session (6 min 33 s) held 126,046 nets as 2,272,248 special shapes and routed the 5 nets with 0 violations. It found 0 antenna violations. In the shift session with ``scan_en`` timed, on the extracted wires, the worst hold paths were +35.1 ps at SS, +18.0 at TT and +6.0 at FF, TNS 0. The stage reports 125,033 cells and 19,441.7 um2.
+- The finish stage reported core_clk setup +23.3 ps at SS extracted, cap_clk +365.0 and apb_clk +3,823.0 ps, equal to ``full_r11``'s. Then came GDS and the views.
+- Its first sign-off step failed ``rebuilt`` (1 of 4). The new Liberty views differ from the committed ones of ``full_r10f``: the cell area grew by 0.203 um2, the arcs of ``cap_rst_n`` and ``core_rst_n`` come in another order, and some values moved in their fifth decimal. The make run was stopped 3 minutes into sign-off. The views of ``full_r11e`` were committed (e651ec3), and ``make signoff`` was started again in the same folder; it went straight to the sign-off command.
+
+Before that, a ``make -n signoff`` in the clone ran the recipe of the ``signoff`` target, because that recipe calls ``$(MAKE)``. It started ``signoff run`` on ``full_r11``'s layout, and was stopped after about 4 minutes. That emptied ``build/signoff/wcp`` of ``full_r11``'s sign-off, whose verdict and figures stand in the make log and in the section above.

@@ -144,6 +144,24 @@ Timing is setup at SS with the derates and uncertainty of ``constraints/wcp_func
      -
      - 0 (router)
      -
+   * - ECO router session with the routed nets held, on the edit database of eco_r10
+     - eco_r10b
+     - ECO routing: 5 nets, 0 violations, 0 antenna violations, 6 min 22 s at 7.1 GB; shift hold with scan_en timed +6.0 ps extracted
+     -
+     -
+     - shift +6.0 (ECO session, scan_en timed)
+     -
+     - 0 (router)
+     -
+   * - ECO and finish stages of a4d3a84 on the routed block of full_r11
+     - full_r11e
+     - make signoff SIGNOFF_FLAGS=--record in the build folder of full_r11: ECO (2 hold buffers, 5 nets routed, 0 violations), finish, GDS, views, full sign-off and own checks
+     - +23.3 core_clk, extracted
+     - 0
+     - shift +6.0 at FF (ECO session, scan_en timed)
+     - 0
+     - 0 (router)
+     - 19,441.7 (ECO stage)
    * - ECO on the routed block of full_r5
      - full_r5e
      - detailed routing of the ECO (failed, memory and 1.2 million violations)
@@ -156,4 +174,4 @@ Timing is setup at SS with the derates and uncertainty of ``constraints/wcp_func
 
 The development netlist is a throwaway top with the real ports, wrappers and macros and rough logic of its own. Its crossing and multiplier misses are its own and say nothing about the design. The full design's figures at ``full_r2`` are the repair log's after the LVT pass. The SLVT pass was stopped after 25 minutes without progress, so no ``place.odb`` was written.
 
-Records: ``pdn_m8_over_rows.rst``, ``floorplan_checks.rst``, ``full_design_first_pass.rst``, ``full_design_place.rst``, ``full_design_layout.rst``, ``full_design_route.rst`` (runs ``full_r5``, ``full_r5e``, ``full_r6`` and ``full_r7``), ``clock_structure.rst`` (runs ``full_r8a``, ``full_r8b`` and ``full_r9``), ``closure.rst`` (the sign-off of ``full_r9``, runs ``full_r10``, ``full_r10f``, ``eco_r10`` and ``full_r11``). The detailed routing of ``full_r7`` was lost with its build folder before it ended.
+Records: ``pdn_m8_over_rows.rst``, ``floorplan_checks.rst``, ``full_design_first_pass.rst``, ``full_design_place.rst``, ``full_design_layout.rst``, ``full_design_route.rst`` (runs ``full_r5``, ``full_r5e``, ``full_r6`` and ``full_r7``), ``clock_structure.rst`` (runs ``full_r8a``, ``full_r8b`` and ``full_r9``), ``closure.rst`` (the sign-off of ``full_r9``, runs ``full_r10``, ``full_r10f``, ``eco_r10``, ``full_r11``, ``eco_r10b`` and ``full_r11e``). The detailed routing of ``full_r7`` was lost with its build folder before it ended.
