@@ -76,7 +76,7 @@ $(BUILD_DIR)/route.stamp: FORCE | $(BUILD_DIR)
 	@$(STAMP) $@ $(FLOW_DIR)/route_detail.tcl $(SDC_DIR)/wcp_func.sdc $(SDC_DIR)/wcp_func_scan.sdc $(LAYOUT_COMMON)
 
 $(BUILD_DIR)/eco.stamp: FORCE | $(BUILD_DIR)
-	@$(STAMP) $@ $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_route.tcl $(FLOW_DIR)/report.tcl $(SDC_DIR)/wcp_shift.sdc $(SDC_DIR)/wcp_func.sdc $(SDC_DIR)/wcp_func_scan.sdc $(LAYOUT_COMMON)
+	@$(STAMP) $@ $(FLOW_DIR)/eco_extract.tcl $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_route.tcl $(FLOW_DIR)/report.tcl $(SDC_DIR)/wcp_shift.sdc $(SDC_DIR)/wcp_func.sdc $(SDC_DIR)/wcp_func_scan.sdc $(LAYOUT_COMMON)
 
 $(BUILD_DIR)/final.stamp: FORCE | $(BUILD_DIR)
 	@$(STAMP) $@ $(FLOW_DIR)/finish.tcl $(FLOW_DIR)/report.tcl $(SDC_DIR)/wcp_func.sdc $(SDC_DIR)/wcp_func_scan.sdc $(LAYOUT_COMMON)
@@ -128,6 +128,7 @@ $(BUILD_DIR)/route.odb: $(BUILD_DIR)/route_global.odb $(BUILD_DIR)/route.stamp
 # the last hold misses mended on the routed block, with the router redrawing only the changed nets;
 # the finish stage takes its database
 $(BUILD_DIR)/eco.odb: $(BUILD_DIR)/route.odb $(BUILD_DIR)/eco.stamp
+	$(OPENROAD) $(FLOW_DIR)/eco_extract.tcl > $(BUILD_DIR)/eco_extract.log 2>&1 || (tail -20 $(BUILD_DIR)/eco_extract.log; exit 1)
 	$(OPENROAD) $(FLOW_DIR)/eco.tcl > $(BUILD_DIR)/eco.log 2>&1 || (tail -20 $(BUILD_DIR)/eco.log; exit 1)
 	$(OPENROAD) $(FLOW_DIR)/eco_route.tcl > $(BUILD_DIR)/eco_route.log 2>&1 || (tail -20 $(BUILD_DIR)/eco_route.log; exit 1)
 	@cat $(BUILD_DIR)/eco_timing.rpt; grep "^eco:" $(BUILD_DIR)/eco.log; grep "Number of violations" $(BUILD_DIR)/eco_route.log | tail -1

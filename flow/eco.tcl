@@ -24,13 +24,11 @@ foreach net [$block getNets] {
     dict set pins_before [$net getName] [pin_list $net]
 }
 
-# parasitics of the routed wires go in before the constraints, so that the mean clock arrival that they take
-# for scan_en sees the wires, and again after them, as the block reports load them. The shift constraints hold
-# scan_en at 1, which leaves the registers behind a clock gate untimed in OpenSTA, so the case is lifted and
-# scan_en gets the shift input budget, as in the block reports' shift sessions.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $out/eco_route.spef
+# parasitics of the routed wires (from flow/eco_extract.tcl, so that this session's database keeps the router's
+# wires as they are) go in before the constraints, so that the mean clock arrival that they take for scan_en sees
+# the wires, and again after them, as the block reports load them. The shift constraints hold scan_en at 1, which
+# leaves the registers behind a clock gate untimed in OpenSTA, so the case is lifted and scan_en gets the shift
+# input budget, as in the block reports' shift sessions.
 read_spef $out/eco_route.spef
 read_sdc $::env(SDC_DIR)/wcp_shift.sdc
 unset_case_analysis [get_ports scan_en]
