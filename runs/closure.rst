@@ -290,5 +290,7 @@ Run ``full_r11e`` is ``make signoff SIGNOFF_CORES=12 RUN=full_r11e SIGNOFF_FLAGS
 - The router session (6 min 33 s) held 126,046 nets as 2,272,248 special shapes and routed the 5 nets with 0 violations. It found 0 antenna violations. In the shift session with ``scan_en`` timed, on the extracted wires, the worst hold paths were +35.1 ps at SS, +18.0 at TT and +6.0 at FF, TNS 0. The stage reports 125,033 cells and 19,441.7 um2.
 - The finish stage reported core_clk setup +23.3 ps at SS extracted, cap_clk +365.0 and apb_clk +3,823.0 ps, equal to ``full_r11``'s. Then came GDS and the views.
 - Its first sign-off step failed ``rebuilt`` (1 of 4). The new Liberty views differ from the committed ones of ``full_r10f``: the cell area grew by 0.203 um2, the arcs of ``cap_rst_n`` and ``core_rst_n`` come in another order, and some values moved in their fifth decimal. The make run was stopped 3 minutes into sign-off. The views of ``full_r11e`` were committed (e651ec3), and ``make signoff`` was started again in the same folder; it went straight to the sign-off command.
+- That sign-off run failed ``lvs`` (6 of 7): ``gds/wires`` found 25 wires, vias or pins of the database missing from the GDS, all on M2 (at 224.574 22.797 um, 80.934 29.817 um, 152.754 43.857 um and others). The first points belong to nets ``_004942_``, ``_004003_``, ``net11096`` and ``net12406``, none of which the ECO touched. Their shapes in ``eco.odb`` equal those in ``route.odb``, but their wires are encoded differently: 60 entries for 126 in ``_004003_``, ordered from a pin with pin references, and ending on a point with an extension at the pin. That is the extractor's order. The edit session had run the extraction in its own database before writing ``eco_edit.odb``, while the finish stage writes its database and DEF before it extracts. The points sit at the pin ends of these wires (in ``_004003_``, the M2 pieces ``80931 29808 81198 29826`` and ``80937 29808 80949 29826`` nm meet there), where the ordered encoding ends on a point with an extension, and sign-off finds no metal there in the GDS streamed from that DEF. The GDS itself was not opened. The run was stopped after power (it had passed size, structure, placement, design, grid, crossings, bench, coverage, electrical, parasitics, slack, corners, equiv and power).
+- Fix (ef75c28): the extraction for the edit session runs in a session of its own, ``flow/eco_extract.tcl``, which writes the SPEF and no database, so ``eco_edit.odb`` keeps the router's wires as they are. ``make signoff`` was started a third time in the same folder, from the ECO stage.
 
 Before that, a ``make -n signoff`` in the clone ran the recipe of the ``signoff`` target, because that recipe calls ``$(MAKE)``. It started ``signoff run`` on ``full_r11``'s layout, and was stopped after about 4 minutes. That emptied ``build/signoff/wcp`` of ``full_r11``'s sign-off, whose verdict and figures stand in the make log and in the section above.
