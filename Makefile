@@ -15,7 +15,7 @@ RTL = $(wildcard rtl/*.sv) $(wildcard $(DESIGN_JSON))
 FLOW_COMMON = $(FLOW_DIR)/settings.tcl $(FLOW_DIR)/libraries.tcl
 LAYOUT_COMMON = $(FLOW_COMMON) $(FLOW_DIR)/settings_layout.tcl
 
-.PHONY: FORCE all synth floorplan pdn place_global place scan cts repair repair_shift route_global route eco final gds views signoff reports scan-sim reset-x floorplan-final ci-flow vectors model-test bench function early ci constraints floorplan-check picture layout-picture metal-picture clean-flow area-account
+.PHONY: FORCE all synth floorplan pdn place_global place scan cts repair repair_shift route_global route eco final gds views signoff reports scan-sim reset-x floorplan-final ci-flow vectors model-test bench function early ci constraints floorplan-check picture layout-picture metal-picture clean-flow area-account excerpts
 
 all: place
 
@@ -217,6 +217,11 @@ scan-sim: $(BUILD_DIR)/final.odb
 reset-x:
 	$(PYTHON) scripts/reset_x.py --out build/sim/reset_x
 	$(PYTHON) scripts/reset_x.py --self-test --out build/sim/reset_x_self_test
+
+# short excerpts of the final setup, hold and clock reports for runs/, after make reports
+excerpts:
+	@test -n "$(RUN)" || (echo "excerpts: RUN must name the run that built $(BUILD_DIR)"; exit 1)
+	$(PYTHON) scripts/run_excerpts.py --build $(BUILD_DIR) --run $(RUN) $(if $(COMMIT),--commit $(COMMIT)) --out runs/excerpts_$(RUN).rst
 
 floorplan-final: $(BUILD_DIR)/final.odb
 	$(PYTHON) scripts/check_floorplan.py --def $(BUILD_DIR)/final.def --settings $(FLOW_DIR)/settings.tcl --stage final --chains $(BUILD_DIR)/scan_chains.json

@@ -71,3 +71,8 @@ Running
 ``make reports`` reads ``final.odb`` and ``final.spef`` and writes the document to ``doc/reports.rst``. ``RUN=NAME`` names the run in it, and otherwise the name of the output folder is used. The first lines of the document give the database, the SPEF and the git commit that produced it. The document is written only when all three reports run. ``--doc`` moves it, and an empty ``--doc`` leaves it out.
 
 ``--reports`` selects some of ``hold``, ``clocks`` and ``cells``. ``--limit NAME=VALUE`` tightens one target (``hold_slack_ps``, ``hold_buffer_share``, ``skew_ps``, ``insertion_ps``, ``slvt_share``) so that its check can be seen to fail, and refuses a value that loosens it.
+
+Run excerpts
+============
+
+``scripts/run_excerpts.py`` (``make excerpts RUN=NAME [COMMIT=ID]``) writes ``runs/excerpts_NAME.rst`` from the build folder once the finish stage and ``make reports`` have run. It lists the worst setup path of each path group from ``final_paths.rpt`` (SS, extracted), the worst hold path of each mode and corner from the ``hold_paths_CORNER_MODE.rpt`` files, and the clock arrival table of ``clocks.rpt``. For each path it gives the start and end points, the group, the arrival and required times and the slack. A missing report, a path without a slack line, a report without a path, or a clock report without its table or result line stops the script, and then nothing is written. Both of the first two cases were tried on a copy of a build folder with one hold report removed and another cut short, and each stopped the script.
