@@ -87,7 +87,7 @@ The plan was reviewed before design work by working concrete cases through it. A
      - scan_in into cap-tree chain heads missed hold by 157 ps.
      - high
      - Every chain starts and ends in the core_clk tree beside the west scan pins, and the remaining scan port paths get hold buffers.
-     - chain ends in ``flow/scan.tcl`` and the shift hold repair stage. On run full_r10: sign-off slack passes in shift at SS, TT and FF, and the scan shift simulation of the final netlist passes. The own hold report, which also times scan_en as a shift input, finds 20 SE pins beside the west scan pins 21.2 ps short at SS (20.8 at TT, 19.2 at FF): still open on that path
+     - chain ends in ``flow/scan.tcl`` and the shift hold repair stage. On run full_r10: sign-off slack passes in shift at SS, TT and FF, and the scan shift simulation of the final netlist passes. The own hold report, which also times scan_en as a shift input, found 20 SE pins beside the west scan pins 21.2 ps short at SS (20.8 at TT, 19.2 at FF). On run full_r11e the ECO stage adds two hold buffers on scan_en after routing, and the own hold report passes in shift at +35.1, +18.4 and +7.0 ps at SS, TT and FF, with the scan shift simulation passing on its final netlist
    * - S1
      - A reset synchronizer's output fell asynchronously and reached clock-gate enables and SRAM write controls inside their setup window, so the kernel SRAM could lose a word.
      - high

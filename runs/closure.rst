@@ -295,3 +295,23 @@ Run ``full_r11e`` is ``make signoff SIGNOFF_CORES=12 RUN=full_r11e SIGNOFF_FLAGS
 - In that run, the edit database's wires equal ``route.odb``'s (checked on ``_004003_``, ``net11096`` and ``net12406``; the file is 188 MB against 246 MB before), and the router session held 2,221,844 shapes. It routed the 5 nets with 0 violations, and the ECO session's shift hold was again +6.0 ps. ``rebuilt`` failed once more, 1 s into sign-off. Its views hold the same lines as those of e651ec3, but the timing arcs of ``cap_rst_n`` and ``core_rst_n`` come in the other order again, so ``write_timing_model`` does not keep that order from run to run. That sign-off run was stopped, the rebuilt views were committed (aac03c9), and ``make signoff`` was started a fourth time. It went straight to the sign-off command, and ``rebuilt`` passed 4 of 4.
 
 Before that, a ``make -n signoff`` in the clone ran the recipe of the ``signoff`` target, because that recipe calls ``$(MAKE)``. It started ``signoff run`` on ``full_r11``'s layout, and was stopped after about 4 minutes. That emptied ``build/signoff/wcp`` of ``full_r11``'s sign-off, whose verdict and figures stand in the make log and in the section above.
+
+Run full_r11e: sign-off and own checks
+--------------------------------------
+
+The fourth start of ``make signoff SIGNOFF_CORES=12 RUN=full_r11e SIGNOFF_FLAGS=--record`` (commit aac03c9) ran the sign-off command in 64 minutes:
+
+.. code-block:: text
+
+   PASS  rebuilt (4 of 4), size, structure, placement, design, grid, bench, coverage, crossings, lvs (7 of 7), equiv,
+         electrical, parasitics, slack, corners, macros, rtl, exceptions, constrained, clocks, sdc, power, ir, drc,
+         mutants, gatesim, routing (6 of 6), goals
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   figures: ... die_area_um2=53785 cell_area_um2=19440 power_mw=75.616 setup_slack_ns=0.023343 hold_slack_ns=0.007036 ...
+   SIGNOFF PASS wcp: 28 passed; not applicable: lock, frozen, antenna, levels, faults, record
+
+Against ``full_r10f``'s record, the cell area is 19,439.8 um2 for 19,439.6, the worst hold slack +7.0 ps for +4.6 ps (func at FF, now on ``u_inverse.twiddle1_im[24]``), and power and wire length differ in their last digit. Sign-off IR drop is 1.65% on VDD and 1.77% on VSS.
+
+The own hold report passes at every corner in both modes with ``scan_en`` timed as a shift input: +35.1, +18.4 and +7.0 ps at SS, TT and FF in each mode, with 0 failing endpoints. The ECO's two hold buffers bring the hold buffers to 7,046 cells and 719.12 um2, 3.70% of the standard-cell area. The clock report is unchanged from ``full_r11`` and misses the same four items, whose rows stay in ``signoff/pending``. The excerpts are in ``excerpts_full_r11e.rst`` (``make excerpts``).
+
+The own checks of the same make run: ``block_reports`` hold PASS, clocks FAIL (the four pending items), cells PASS (SLVT 1.56%, utilization 53.52%); ``scan_shift`` PASS in 421 s (16 chains, 2,656 pattern bits each, 0 mismatches, ``scan_out`` low in all 32 samples with ``scan_mode`` low); ``reset_x`` PASS, and its self-test flagged ``m_axis_tvalid`` in 183 samples; ``check_floorplan --stage final`` 12 passed, 0 failed. The make target exited with status 2 on the clock report's misses, after 1 h 23 min, with 16.6 GB peak resident.

@@ -155,13 +155,13 @@ Timing is setup at SS with the derates and uncertainty of ``constraints/wcp_func
      -
    * - ECO and finish stages of a4d3a84 on the routed block of full_r11
      - full_r11e
-     - make signoff SIGNOFF_FLAGS=--record in the build folder of full_r11: ECO (2 hold buffers, 5 nets routed, 0 violations), finish, GDS, views, full sign-off and own checks
+     - make signoff SIGNOFF_FLAGS=--record in the build folder of full_r11: ECO (2 hold buffers, 5 nets routed, 0 violations), finish, GDS, views; SIGNOFF PASS (28 checks, record renewed); own hold, scan-sim, reset-x and floorplan-final pass, own clocks miss as before
      - +23.3 core_clk, extracted
      - 0
-     - shift +6.0 at FF (ECO session, scan_en timed)
+     - +7.0 at FF, both modes, scan_en timed in shift (own report); +7.0 (sign-off)
      - 0
-     - 0 (router)
-     - 19,441.7 (ECO stage)
+     - 0 (sign-off)
+     - 19,439.8
    * - ECO on the routed block of full_r5
      - full_r5e
      - detailed routing of the ECO (failed, memory and 1.2 million violations)

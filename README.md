@@ -4,26 +4,28 @@ Wiarton-WCP is the waveform capture and deconvolution processor of a laser pulse
 
 ![wcp routed](doc/images/wcp_routed.png)
 
-Routed block of run `full_r10f`, drawn by `make layout-picture` (`flow/picture.py`) from its `final.def`: the nine SRAMs in dark grey with their soft pin channels in beige, cells coloured by unit (capture blue, correction green, forward transform orange, kernel multiply red, inverse transform purple, stitch teal, control olive), cells whose synthesized names carry no unit in grey, and the pins in red on the west, south and north edges. Taps, fill and decap are left out.
+Routed block of run `full_r11e`, drawn by `make layout-picture` (`flow/picture.py`) from its `final.def`: the nine SRAMs in dark grey with their soft pin channels in beige, cells coloured by unit (capture blue, correction green, forward transform orange, kernel multiply red, inverse transform purple, stitch teal, control olive), cells whose synthesized names carry no unit in grey, and the pins in red on the west, south and north edges. Taps, fill and decap are left out.
 
 The block is **signed off** as release 1.0 (commit 98183c7). `signoff run signoff/wcp.toml --release` ran in full on run `full_r10f` (`build/signoff/release`, 2 h 13 min at `-j 5`, beside the detailed routing of run `full_r11`) and ended in **SIGNOFF PASS**: 30 checks passed, and frozen, antenna, levels and faults had nothing to judge. No `wcp:` row stands in `signoff/pending`.
-- Run `full_r10f` is the routed block of run `full_r10` put through the corrected finish stage. In runs `full_r9` and `full_r10`, routing and drc had failed on one M1 piece under the minimum area. The finish stage had removed an idle buffer after routing and left its input via on M1 without its pin (`runs/closure.rst`). The stage now keeps such a cell.
-- **The own reports** still miss three targets, listed under open items: clock insertion and skew at SS, and one class of shift-hold paths from `scan_en`. The sign-off checks of clocks and hold pass.
+- The latest layout is run `full_r11e`: the routed block of `full_r11` (`make signoff` from an empty build folder) put through the ECO stage, which is now part of the chain to GDS.
+  - `make signoff SIGNOFF_FLAGS=--record` at commit aac03c9 ended its sign-off step in **SIGNOFF PASS**: 28 checks passed. Lock has nothing to compare in a clone, and the record was renewed rather than compared. `runs/signoff.csv` now holds its figures.
+  - It has had no `--release` run yet.
+- **The own reports:** hold now passes at SS, TT and FF in both modes, `scan_en` timed included. Clock insertion and skew at SS still miss, as listed under open items; the sign-off clocks check passes.
 
 ## Targets and results
 
-Figures of run `full_r10f` (commit 411fc62, `FLOW_THREADS=10`; the routed database of run `full_r10`, commit 2a2c263, whose synthesis, floorplan and placement it shares with run `full_r9`, put through the finish stage of commit 411fc62). Sign-off figures are from `signoff run signoff/wcp.toml --record` on it (`runs/signoff.csv`), which the `--release` run matched in its record check, own figures from `scripts/block_reports.py` (the recipe of `make reports`) on its final database with extracted parasitics (`doc/reports.rst`).
+Figures of run `full_r11e` (`FLOW_THREADS=10`): the routed database of run `full_r11` (`make signoff` from an empty build folder at commit 98183c7), put through the ECO, finish, GDS and view stages of commit aac03c9. Sign-off figures are from its `signoff run signoff/wcp.toml --record` (`runs/signoff.csv`). Own figures are from `scripts/block_reports.py` (the recipe of `make reports`) on its final database with extracted parasitics (`doc/reports.rst`). Short excerpts of its setup, hold and clock reports are in `runs/excerpts_full_r11e.rst`.
 
 | target | specification | measured | source |
 |---|---|---|---|
 | throughput | 1 sample a core cycle | 1.0000 at the minimum over the bench runs | sign-off bench |
 | record time, capture end to last beat | at most 12,500 cycles | at most 11,507 cycles | sign-off bench |
-| cells | about 50,000 (limit 150,000 synthesized) | 118,976 synthesized at TAPS 3; 124,999 routed without taps and fill | sign-off size; own cell report |
-| standard-cell area | about 10,000 um2 planned | 19,439.6 um2 routed, 718.9 um2 of it hold buffers | own cell and hold reports |
+| cells | about 50,000 (limit 150,000 synthesized) | 118,976 synthesized at TAPS 3; 125,001 routed without taps and fill | sign-off size; own cell report |
+| standard-cell area | about 10,000 um2 planned | 19,439.8 um2 routed, 719.1 um2 of it hold buffers | own cell and hold reports |
 | utilization | 53% in a 1.5:1 core | 53.5%; core 278.64 x 185.76 um, die 282.96 x 190.08 um = 53,785 um2 against the goal of 54,000 | `make floorplan-final` recipe, sign-off goals |
-| setup at SS, core_clk 888.9 ps | WNS 0 | +23.3 ps, extracted; hold +4.6 ps at FF | sign-off slack |
-| hold at SS, TT and FF, both modes | slack at least 0 | sign-off slack passes in both modes at every corner; own report with scan_en timed as a shift input: func +35.1, +18.4, +4.6 ps, shift -21.2, -20.8, -19.2 ps (scan_en into 20 SE pins) | sign-off slack; own hold report |
-| hold buffers | under 10% of standard-cell area | 3.70% (7,044 cells); worst setup at SS through one of them +212.0 ps | own hold report |
+| setup at SS, core_clk 888.9 ps | WNS 0 | +23.3 ps, extracted; hold +7.0 ps at FF | sign-off slack |
+| hold at SS, TT and FF, both modes | slack at least 0 | sign-off slack passes in both modes at every corner; own report with scan_en timed as a shift input: func and shift +35.1, +18.4, +7.0 ps at SS, TT, FF | sign-off slack; own hold report |
+| hold buffers | under 10% of standard-cell area | 3.70% (7,046 cells) | own hold report |
 | skew, each domain, SS | at most 80 ps | core_clk 85.8, cap_clk 45.8, apb_clk 5.5 ps; scan_clk over the three trees 97.7 ps | own clock report |
 | insertion delay, SS | at most 350 ps | core_clk 359.5 ps (latest rising arrival 348.6), cap_clk 240.3, apb_clk 108.6 ps; scan_clk 413.7 ps | own clock report |
 | clock slew | at most 60 ps at TT | 43.9 ps at the worst sink pin | sign-off clocks |
@@ -31,7 +33,7 @@ Figures of run `full_r10f` (commit 411fc62, `FLOW_THREADS=10`; the routed databa
 | SLVT share | at most 28% of cells | 1.56% | own cell report |
 | routing | no overflow, no DRC marker | no global-route overflow, 0 violations after detailed routing; sign-off routing and drc find nothing (the DRC deck ran on 116 of 580 windows) | flow; sign-off routing and drc |
 | LVS | clean | passes (ASAP7 has no LVS deck: the GDS's metal and vias traced to the cells' pins) | sign-off lvs |
-| power and IR drop | drop at most 3% | 75.6 mW on the bench workload; 1.77% drop (12.4 mV) | sign-off power and ir |
+| power and IR drop | drop at most 3% | 75.6 mW on the bench workload; 1.77% drop (12.4 mV, VSS) | sign-off power and ir |
 | slew and port buffers | sign-off electrical | every item met | sign-off electrical |
 | scan | 16 chains within 5% | 16 chains of 1,319 to 1,320 flops, 7 lockup latches; every chain shifts 2,656 pattern bits without a mismatch on the final netlist, and scan_out stays low with scan_mode low | `make scan-sim` recipe |
 | mutants | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 in control (one survivor listed below) | sign-off mutants |
@@ -47,10 +49,11 @@ The project needs the installed tools `signoff` (the project's sign-off; only it
 | `make ci` | the test command: model tests, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement with the constraint and floorplan checks, and `signoff run --early` on the placed database |
 | `make place` | synthesis, floorplan, power grid, global and detailed placement with timing repair, into `build/wcp/` |
 | `make views` | the rest of the flow (scan stitching, clock trees, repair, global and detailed routing, fill, extraction), the GDS and the hand-off views in `build/wcp/views/` (Liberty at SS, TT and FF, each written in a session of its own, LEF, netlist, SPEF, SDC) |
-| `make eco` | repairs shift hold, with `scan_en` timed, on the routed block (`flow/eco.tcl`, into `eco_edit.odb`), then routes the changed nets in a session of its own (`flow/eco_route.tcl`, into `eco.odb`). It is not part of the chain to GDS, and its router session does not yet converge (`runs/closure.rst`). |
-| `make signoff` | the whole level to GDS, `signoff run signoff/wcp.toml` in full, and the own checks: `make reports` (hold, clock and cell reports, and the generated hold report `doc/reports.rst`; the scripts are described in `doc/report_scripts.rst`), `make scan-sim`, `make reset-x` and `make floorplan-final` (`tb/gate_checks.rst`) |
+| `make eco` | the ECO stage, between detailed routing and the finish stage: extracts the routed block (`flow/eco_extract.tcl`), repairs the last hold misses in shift with `scan_en` timed (`flow/eco.tcl`, into `eco_edit.odb`), and routes the changed nets in a session of its own with every other routed net held as fixed shapes (`flow/eco_route.tcl`, into `eco.odb`, which the finish stage reads) |
+| `make signoff` | the whole level to GDS, `signoff run signoff/wcp.toml` in full (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`), and the own checks: `make reports` (hold, clock and cell reports, and the generated hold report `doc/reports.rst`; the scripts are described in `doc/report_scripts.rst`), `make scan-sim`, `make reset-x` and `make floorplan-final` (`tb/gate_checks.rst`) |
 | `make vectors` | regenerates `tests/cases/` from the reference model |
 | `make bench` | the testbench on the RTL through the sign-off command |
+| `make excerpts RUN=NAME` | short excerpts of the final setup, hold and clock reports into `runs/excerpts_NAME.rst` (`scripts/run_excerpts.py`), after `make reports` |
 | `make layout-picture` | draws the routed block by unit from `build/wcp/final.def` into `build/wcp/final.png` (`make metal-picture` draws M3 to M7 from the GDS) |
 
 Each flow stage saves a database and is rebuilt only when the content of its inputs changes. `FLOW_THREADS` sets the thread count (4 by default, 12 in CI).
@@ -66,26 +69,31 @@ Each flow stage saves a database and is rebuilt only when the content of its inp
 | `constraints/`, `flow/`, `scripts/` | SDC of both modes, the Yosys and OpenROAD stage scripts, own checks |
 | `signoff/` | sign-off configuration, locked limits, pending items |
 | `runs/` | table of runs and records, sign-off figures (`runs/signoff.csv`) |
-| `views/` | hand-off views as built in run `full_r10f`: abstract LEF and Liberty at SS, TT and FF |
+| `views/` | hand-off views as built in run `full_r11e`: abstract LEF and Liberty at SS, TT and FF |
 
 ## Open items
 
 `signoff/pending` holds a row for each own check that misses and for the one early-run item. In short:
 
-- Clock insertion and skew (own clock report, runs `full_r10` and `full_r10f`, SS): core_clk 359.5 ps (latest rising arrival 348.6) and 85.8 ps, scan_clk over the three trees 413.7 and 97.7 ps, against 350 and 80. TT and FF meet both except scan_clk insertion at TT (310.4 ps meets). Three structures were tried (`runs/clock_structure.rst`, `runs/closure.rst`). The core tree's depth under 17,936 sinks and the clone level set the latest arrival. scan_clk adds its scan gate, branch and mux ahead of the same tree.
-- Shift hold with `scan_en` timed as a shift input: 20 SE pins of `u_multiply` flops beside the west scan pins miss by up to 21.2 ps at SS. The shift hold repair runs before the global-route stage builds the buffer tree of `scan_en`. On the routed block of `full_r10`, the ECO stage's repair mended these paths with two hold buffers (+1.8 ps, estimated), but its router could not finish (below). Sign-off slack, which holds `scan_en` by case analysis, passes in shift at every corner.
+- Clock insertion and skew (own clock report, runs `full_r10`, `full_r10f` and `full_r11e`, SS): core_clk 359.5 ps (latest rising arrival 348.6) and 85.8 ps, scan_clk over the three trees 413.7 and 97.7 ps, against 350 and 80. TT and FF meet both targets in every domain (scan_clk at TT: 310.4 and 62.3 ps). Three structures were tried (`runs/clock_structure.rst`, `runs/closure.rst`). The core tree's depth under 17,936 sinks and the clone level set the latest arrival. scan_clk adds its scan gate, branch and mux ahead of the same tree.
 - The free-register padding at the tree stage overshot the gated mean by 10 ps, since its loop stops only once within 3 ps below the target.
 - The cell count is more than twice the planned 50,000. The seven complex multipliers and the transform delay lines dominate (area account in the specification). TAPS is set to 3, its smallest accepted value.
 - The power grid puts M8 straps over the macros only, since M8 over the rows cut the rails off from M9 (`runs/pdn_m8_over_rows.rst`).
 - Five branches stay uncovered (`tb/README.rst`): four in the capture FIFO that run only when it is full, which the specified clocks never reach, and the scan_clk arm of the clock mux, which the testbench never selects.
 - One mutant survives in control logic (`tb/README.rst`): `in_first` inverted in the forward transform's tag write pointer. The pointer toggles 255 times a pass, an odd count, so it holds the same value at every first sample.
-- `make eco` is not part of the chain to GDS. Its edit session ran on the routed block of `full_r10`: 9 minutes, 3.9 GB, two hold buffers, +1.8 ps estimated on the `scan_en` paths. In that same session, with the timing data loaded, the detailed router took up every net again and held 43.3 GB at 20% of its first pass, so it was stopped. The router now has a session of its own. That session ran once and counted 1.3 million violations at 30% of its first pass, like the first ECO attempt of `full_r5e`, and it was stopped (`runs/closure.rst`).
-- Run `full_r11` is `make signoff` from an empty build folder, in a fresh clone at the release commit 98183c7, at `FLOW_THREADS=10`. It took 6 h 15 min beside other runs, and detailed routing peaked at 42.8 GB resident. Its sign-off step ended in SIGNOFF PASS (29 checks; lock had nothing to compare in a clone), and the record check matched `runs/signoff.csv` on all 17 items, with the same setup, hold, area and power figures as `full_r10f`. Its own reports equal `full_r10f`'s, and `doc/reports.rst` is the one it generated. The make target exits non-zero because the own reports miss the clock and shift-hold targets above, while scan-sim, reset-x and floorplan-final pass.
+- The ECO stage is in the chain from commit a4d3a84. Its router session holds every routed net as fixed shapes while it routes the changed nets (`runs/closure.rst`). On `full_r11e` it routed the 5 changed nets with 0 violations, in 6 min 33 s.
+  - `full_r11e` started from `full_r11`'s routed database, not from an empty build folder. The stages up to detailed routing are unchanged since `full_r11`'s commit, so make did not run them again.
+  - Before the fix, the edit session's extraction reordered every wire. The DEF of those wires then lost 25 M2 wire ends in the GDS, and sign-off lvs failed. The extraction now runs in a session of its own.
+- `write_timing_model` does not keep the order of the timing arcs of `cap_rst_n` and `core_rst_n` from run to run. The views of the first two passes of `full_r11e` held the same lines in a different order, so sign-off `rebuilt` failed until the rebuilt views were committed. Sorting the arcs after the views are written would settle it; that is not done.
+- Run `full_r11` is `make signoff` from an empty build folder, in a fresh clone at the release commit 98183c7, at `FLOW_THREADS=10`.
+  - It took 6 h 15 min beside other runs, and detailed routing peaked at 42.8 GB resident.
+  - Its sign-off step ended in SIGNOFF PASS: 29 checks passed, and lock had nothing to compare in a clone. The record check matched all 17 items of the `runs/signoff.csv` of that time (`full_r10f`).
+  - At that commit the ECO stage was not in the chain, so its own hold report still missed on `scan_en`.
 - There is one level, so flat timing across levels does not apply.
 
 ## Release 1.0
 
-Release 1.0 is commit 98183c7 (tag `v1.0`). `signoff run signoff/wcp.toml --release` passed on its layout, run `full_r10f`, with `runs/signoff.csv` as recorded from that layout. `make signoff` from an empty build folder in a fresh clone of that commit (run `full_r11`) reproduced the figures, and its record check matched all 17 items. The hand-off views in `views/` and the figures above are that run's. The open items above stand in this release: the own clock insertion and skew targets, shift hold with `scan_en` timed, and the ECO stage's router.
+Release 1.0 is commit 98183c7 (tag `v1.0`). `signoff run signoff/wcp.toml --release` passed on its layout, run `full_r10f`, with `runs/signoff.csv` as recorded from that layout. `make signoff` from an empty build folder in a fresh clone of that commit (run `full_r11`) reproduced the figures, and its record check matched all 17 items. The hand-off views of the release are those of `full_r10f` (tag `v1.0`); `views/` and the figures above now come from run `full_r11e`. The open items above stand in this release: the own clock insertion and skew targets, shift hold with `scan_en` timed, and the ECO stage's router. The last two are settled in run `full_r11e`, which is newer than the release and has not had a `--release` run.
 
 ## RTL freeze
 
