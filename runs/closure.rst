@@ -315,3 +315,5 @@ Against ``full_r10f``'s record, the cell area is 19,439.8 um2 for 19,439.6, the 
 The own hold report passes at every corner in both modes with ``scan_en`` timed as a shift input: +35.1, +18.4 and +7.0 ps at SS, TT and FF in each mode, with 0 failing endpoints. The ECO's two hold buffers bring the hold buffers to 7,046 cells and 719.12 um2, 3.70% of the standard-cell area. The clock report is unchanged from ``full_r11`` and misses the same four items, whose rows stay in ``signoff/pending``. The excerpts are in ``excerpts_full_r11e.rst`` (``make excerpts``).
 
 The own checks of the same make run: ``block_reports`` hold PASS, clocks FAIL (the four pending items), cells PASS (SLVT 1.56%, utilization 53.52%); ``scan_shift`` PASS in 421 s (16 chains, 2,656 pattern bits each, 0 mismatches, ``scan_out`` low in all 32 samples with ``scan_mode`` low); ``reset_x`` PASS, and its self-test flagged ``m_axis_tvalid`` in 183 samples; ``check_floorplan --stage final`` 12 passed, 0 failed. The make target exited with status 2 on the clock report's misses, after 1 h 23 min, with 16.6 GB peak resident.
+
+The layout picture of ``full_r11e`` (``make layout-picture``, from its ``final.def``) is ``layout_full_r11e.png`` here, and the README shows the same picture.
