@@ -158,6 +158,7 @@ $(BUILD_DIR)/views/wcp_SS.lib: $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.gds
 	for corner in FF TT SS; do \
 		CORNER=$$corner $(OPENROAD) $(FLOW_DIR)/views.tcl > $(BUILD_DIR)/views_$$corner.log 2>&1 || (tail -20 $(BUILD_DIR)/views_$$corner.log; exit 1); \
 	done
+	$(PYTHON) scripts/sort_liberty_arcs.py $(BUILD_DIR)/views/wcp_FF.lib $(BUILD_DIR)/views/wcp_TT.lib $(BUILD_DIR)/views/wcp_SS.lib
 	cp $(BUILD_DIR)/final.v $(BUILD_DIR)/final.spef $(BUILD_DIR)/final.gds $(SDC_DIR)/wcp_shift.sdc $(BUILD_DIR)/views/
 
 # checks
