@@ -317,3 +317,8 @@ The own hold report passes at every corner in both modes with ``scan_en`` timed 
 The own checks of the same make run: ``block_reports`` hold PASS, clocks FAIL (the four pending items), cells PASS (SLVT 1.56%, utilization 53.52%); ``scan_shift`` PASS in 421 s (16 chains, 2,656 pattern bits each, 0 mismatches, ``scan_out`` low in all 32 samples with ``scan_mode`` low); ``reset_x`` PASS, and its self-test flagged ``m_axis_tvalid`` in 183 samples; ``check_floorplan --stage final`` 12 passed, 0 failed. The make target exited with status 2 on the clock report's misses, after 1 h 23 min, with 16.6 GB peak resident.
 
 The layout picture of ``full_r11e`` (``make layout-picture``, from its ``final.def``) is ``layout_full_r11e.png`` here, and the README shows the same picture.
+
+Views in a fixed order
+----------------------
+
+``scripts/sort_liberty_arcs.py`` now puts the timing groups of each pin of the Liberty views in a fixed order (by related pin, timing type, timing sense and text), and ``make views`` runs it (0097ccd). The views of e651ec3 and aac03c9, which hold the same lines in two orders, sort to equal files at each corner. A file whose braces do not balance is refused. The committed views and ``full_r11e``'s built views were sorted with it, and ``signoff run signoff/wcp.toml --only rebuilt --out build/signoff/rebuilt`` in the clone then passed 4 of 4 (SIGNOFF PARTIAL, since only that check ran).

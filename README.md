@@ -84,7 +84,7 @@ Each flow stage saves a database and is rebuilt only when the content of its inp
 - The ECO stage is in the chain from commit a4d3a84. Its router session holds every routed net as fixed shapes while it routes the changed nets (`runs/closure.rst`). On `full_r11e` it routed the 5 changed nets with 0 violations, in 6 min 33 s.
   - `full_r11e` started from `full_r11`'s routed database, not from an empty build folder. The stages up to detailed routing are unchanged since `full_r11`'s commit, so make did not run them again.
   - Before the fix, the edit session's extraction reordered every wire. The DEF of those wires then lost 25 M2 wire ends in the GDS, and sign-off lvs failed. The extraction now runs in a session of its own.
-- `write_timing_model` does not keep the order of the timing arcs of `cap_rst_n` and `core_rst_n` from run to run. The views of the first two passes of `full_r11e` held the same lines in a different order, so sign-off `rebuilt` failed until the rebuilt views were committed. Sorting the arcs after the views are written would settle it; that is not done.
+- `write_timing_model` does not keep the order of the timing arcs of `cap_rst_n` and `core_rst_n` from run to run. The views of the first two passes of `full_r11e` held the same lines in a different order, so sign-off `rebuilt` failed twice. `make views` now puts each pin's timing groups in a fixed order (`scripts/sort_liberty_arcs.py`). With `full_r11e`'s views sorted that way, `signoff run --only rebuilt` passed 4 of 4. No full run has made its views that way yet.
 - Run `full_r11` is `make signoff` from an empty build folder, in a fresh clone at the release commit 98183c7, at `FLOW_THREADS=10`.
   - It took 6 h 15 min beside other runs, and detailed routing peaked at 42.8 GB resident.
   - Its sign-off step ended in SIGNOFF PASS: 29 checks passed, and lock had nothing to compare in a clone. The record check matched all 17 items of the `runs/signoff.csv` of that time (`full_r10f`).
