@@ -10,7 +10,7 @@ The block is **signed off** as release 1.0 (commit 98183c7). `signoff run signof
 - The latest layout is run `full_r11e`: the routed block of `full_r11` (`make signoff` from an empty build folder) put through the ECO stage, which is now part of the chain to GDS.
   - `make signoff SIGNOFF_FLAGS=--record` at commit aac03c9 ended its sign-off step in **SIGNOFF PASS**: 28 checks passed. Lock has nothing to compare in a clone, and the record was renewed rather than compared. `runs/signoff.csv` now holds its figures.
   - It has had no `--release` run yet.
-- **The own reports:** hold now passes at SS, TT and FF in both modes, `scan_en` timed included. Clock insertion and skew at SS still miss, as listed under open items; the sign-off clocks check passes.
+- **The own reports:** hold now passes at SS, TT and FF in both modes, `scan_en` timed included. Scan-sim, reset-x and floorplan-final pass. Clock insertion and skew at SS still miss, as listed under open items, so the `make signoff` target exits non-zero; the sign-off clocks check passes.
 
 ## Targets and results
 
