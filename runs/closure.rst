@@ -322,3 +322,18 @@ Views in a fixed order
 ----------------------
 
 ``scripts/sort_liberty_arcs.py`` now puts the timing groups of each pin of the Liberty views in a fixed order (by related pin, timing type, timing sense and text), and ``make views`` runs it (0097ccd). The views of e651ec3 and aac03c9, which hold the same lines in two orders, sort to equal files at each corner. A file whose braces do not balance is refused. The committed views and ``full_r11e``'s built views were sorted with it, and ``signoff run signoff/wcp.toml --only rebuilt --out build/signoff/rebuilt`` in the clone then passed 4 of 4 (SIGNOFF PARTIAL, since only that check ran).
+
+Release run on full_r11e
+========================
+
+``signoff run signoff/wcp.toml --release -j 5 --out build/signoff/release`` ran at commit 865ddf2 with a clean tree, on the layout and sorted views of ``full_r11e`` in its build folder. The clone was given the sign-off lock at the place where the project's own folder has it, so lock compared the locked files (2 of 2). It took 2 h 19 min, beside synthesis to detailed routing of run ``full_r12``. Verdict:
+
+.. code-block:: text
+
+   PASS  lock (2 of 2), rebuilt (4 of 4), size, placement, structure, design, grid, lvs (7 of 7), crossings, electrical,
+         parasitics, corners, slack (42 of 42), coverage, bench, power, macros, exceptions, constrained, clocks, sdc,
+         ir, equiv, routing (6 of 6), rtl, gatesim, drc (3 of 3), mutants, goals, record (17 of 17)
+   figures: ... die_area_um2=53785 cell_area_um2=19440 power_mw=75.616 setup_slack_ns=0.023343 hold_slack_ns=0.007036 ...
+   SIGNOFF PASS wcp: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Commit 865ddf2 is release 1.1. Its record check matched all 17 items of ``runs/signoff.csv`` as recorded from ``full_r11e``. The drc check ran its deck on 116 of the die's 580 windows, as in every run so far.

@@ -6,10 +6,8 @@ Wiarton-WCP is the waveform capture and deconvolution processor of a laser pulse
 
 Routed block of run `full_r11e`, drawn by `make layout-picture` (`flow/picture.py`) from its `final.def`: the nine SRAMs in dark grey with their soft pin channels in beige, cells coloured by unit (capture blue, correction green, forward transform orange, kernel multiply red, inverse transform purple, stitch teal, control olive), cells whose synthesized names carry no unit in grey, and the pins in red on the west, south and north edges. Taps, fill and decap are left out.
 
-The block is **signed off** as release 1.0 (commit 98183c7). `signoff run signoff/wcp.toml --release` ran in full on run `full_r10f` (`build/signoff/release`, 2 h 13 min at `-j 5`, beside the detailed routing of run `full_r11`) and ended in **SIGNOFF PASS**: 30 checks passed, and frozen, antenna, levels and faults had nothing to judge. No `wcp:` row stands in `signoff/pending`.
-- The latest layout is run `full_r11e`: the routed block of `full_r11` (`make signoff` from an empty build folder) put through the ECO stage, which is now part of the chain to GDS.
-  - `make signoff SIGNOFF_FLAGS=--record` at commit aac03c9 ended its sign-off step in **SIGNOFF PASS**: 28 checks passed. Lock has nothing to compare in a clone, and the record was renewed rather than compared. `runs/signoff.csv` now holds its figures.
-  - It has had no `--release` run yet.
+The block is **signed off** as release 1.1 (commit 865ddf2, tag `v1.1`). `signoff run signoff/wcp.toml --release` ran in full on run `full_r11e` (2 h 19 min at `-j 5`, with the lock compared) and ended in **SIGNOFF PASS**: 30 checks passed, and frozen, antenna, levels and faults had nothing to judge. No `wcp:` row stands in `signoff/pending`.
+- Run `full_r11e` is the routed block of `full_r11` (`make signoff` from an empty build folder) put through the ECO stage, which is now part of the chain to GDS. Its `make signoff SIGNOFF_FLAGS=--record` at commit aac03c9 renewed `runs/signoff.csv`.
 - **The own reports:** hold now passes at SS, TT and FF in both modes, `scan_en` timed included. Scan-sim, reset-x and floorplan-final pass. Clock insertion and skew at SS still miss, as listed under open items, so the `make signoff` target exits non-zero; the sign-off clocks check passes.
 
 ## Targets and results
@@ -91,9 +89,10 @@ Each flow stage saves a database and is rebuilt only when the content of its inp
   - At that commit the ECO stage was not in the chain, so its own hold report still missed on `scan_en`.
 - There is one level, so flat timing across levels does not apply.
 
-## Release 1.0
+## Releases
 
-Release 1.0 is commit 98183c7 (tag `v1.0`). `signoff run signoff/wcp.toml --release` passed on its layout, run `full_r10f`, with `runs/signoff.csv` as recorded from that layout. `make signoff` from an empty build folder in a fresh clone of that commit (run `full_r11`) reproduced the figures, and its record check matched all 17 items. The hand-off views of the release are those of `full_r10f` (tag `v1.0`); `views/` and the figures above now come from run `full_r11e`. The open items above stand in this release: the own clock insertion and skew targets, shift hold with `scan_en` timed, and the ECO stage's router. The last two are settled in run `full_r11e`, which is newer than the release and has not had a `--release` run.
+- **Release 1.1** is commit 865ddf2 (tag `v1.1`). `signoff run signoff/wcp.toml --release` passed on its layout, run `full_r11e`, with the lock compared and `runs/signoff.csv` as recorded from that layout (record 17 of 17). Its views are those in `views/`. The open items above stand in this release: the own clock insertion and skew targets. The run is recorded in `runs/closure.rst`.
+- **Release 1.0** is commit 98183c7 (tag `v1.0`), signed off the same way on run `full_r10f`. `make signoff` from an empty build folder in a fresh clone of that commit (run `full_r11`) reproduced its figures, and its record check matched all 17 items. In that release, shift hold with `scan_en` timed and the ECO stage's router were still open as well.
 
 ## RTL freeze
 
