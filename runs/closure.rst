@@ -337,3 +337,5 @@ Release run on full_r11e
    SIGNOFF PASS wcp: 30 passed; not applicable: frozen, antenna, levels, faults
 
 Commit 865ddf2 is release 1.1. Its record check matched all 17 items of ``runs/signoff.csv`` as recorded from ``full_r11e``. The drc check ran its deck on 116 of the die's 580 windows, as in every run so far.
+
+A second draw of DRC windows on the same layout, ``signoff run signoff/wcp.toml --only drc --seed 2 -j 3 --out build/signoff/drc_seed2``, ran the deck on another 116 of the 580 windows in 58 minutes, beside the detailed routing of ``full_r12``. It passed 3 of 3 items with 0 violations (93,842 markers in 19 rules that stock blocks break too, which the check does not judge). How many windows the two draws share was not established.
