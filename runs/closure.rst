@@ -339,3 +339,14 @@ Release run on full_r11e
 Commit 865ddf2 is release 1.1. Its record check matched all 17 items of ``runs/signoff.csv`` as recorded from ``full_r11e``. The drc check ran its deck on 116 of the die's 580 windows, as in every run so far.
 
 A second draw of DRC windows on the same layout, ``signoff run signoff/wcp.toml --only drc --seed 2 -j 3 --out build/signoff/drc_seed2``, ran the deck on another 116 of the 580 windows in 58 minutes, beside the detailed routing of ``full_r12``. It passed 3 of 3 items with 0 violations (93,842 markers in 19 rules that stock blocks break too, which the check does not judge). How many windows the two draws share was not established.
+
+Run full_r12: the whole chain from an empty build folder
+========================================================
+
+Run ``full_r12`` is ``make signoff SIGNOFF_CORES=12 RUN=full_r12 SIGNOFF_FLAGS=--record`` at ``FLOW_THREADS=10`` in a fresh clone, with an empty build folder under /var/cache and the sign-off lock beside the clone as in the release run. It is the first run that goes from an empty folder through the ECO stage and the sorted views to the sign-off command and the own checks.
+
+Its first start, at commit 865ddf2 beside the release run, was lost with its machine during the fourth pass of detailed routing. Up to that point its databases from global placement to shift repair were equal byte for byte to ``full_r11``'s, and its router had counted the same violations as ``full_r11``'s pass by pass. Nothing of it was kept.
+
+It was started again at 16:51 UTC on a new machine, at commit 7a744c8, which differs from 865ddf2 only in the README and the run records. Synthesis to global route took 1 h 44 min with nothing large beside it (synthesis 9 min, floorplan and grid 4 min, global placement 36 min, detailed placement 3 min, scan stitching 2 min, the tree 6 min, repair 13 min, shift repair 4 min, global route 27 min). The global route stage reports 125,031 cells, 19,441.5 um2, 53.5% utilization and SLVT 1.6%. Detailed routing started at 18:35. Its first three passes counted 34,202, 6,355 and 4,727 violations.
+
+The test command of the README, ``.ci/run`` with an empty HOME at ``FLOW_THREADS=4 SIGNOFF_CORES=4``, passed on the same machine in a clone of its own in 1 h 15 min, beside the first stages of ``full_r12``: model tests, the function checks (lock not applicable outside the project's folder), the flow through global placement with its constraint and floorplan checks, and ``signoff run --early`` (SIGNOFF PARTIAL; its one open item, the exceptions that match only after scan stitching, is the early row of ``signoff/pending``).
