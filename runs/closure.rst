@@ -350,3 +350,23 @@ Its first start, at commit 865ddf2 beside the release run, was lost with its mac
 It was started again at 16:51 UTC on a new machine, at commit 7a744c8, which differs from 865ddf2 only in the README and the run records. Synthesis to global route took 1 h 44 min with nothing large beside it (synthesis 9 min, floorplan and grid 4 min, global placement 36 min, detailed placement 3 min, scan stitching 2 min, the tree 6 min, repair 13 min, shift repair 4 min, global route 27 min). The global route stage reports 125,031 cells, 19,441.5 um2, 53.5% utilization and SLVT 1.6%. Detailed routing started at 18:35. Its first three passes counted 34,202, 6,355 and 4,727 violations.
 
 The test command of the README, ``.ci/run`` with an empty HOME at ``FLOW_THREADS=4 SIGNOFF_CORES=4``, passed on the same machine in a clone of its own in 1 h 15 min, beside the first stages of ``full_r12``: model tests, the function checks (lock not applicable outside the project's folder), the flow through global placement with its constraint and floorplan checks, and ``signoff run --early`` (SIGNOFF PARTIAL; its one open item, the exceptions that match only after scan stitching, is the early row of ``signoff/pending``).
+
+Run full_r12, detailed routing and after
+----------------------------------------
+
+Detailed routing ended at 21:17 with 0 violations after 19 passes (34,202, 6,355, 4,727, 269, 35, 25, 24, then 4 or 3 until the last), 0 antenna violations, 2 h 32 min of router time within a stage of 2 h 42 min. The router reports a peak of 47,800 MB, with a 20 GB swap file under /var/cache.
+
+- ECO stage (21:17 to 21:29): the edit session read -21.3 ps on the ``scan_en`` paths in shift, added 2 hold buffers and changed 4 nets; the router session routed the changed nets with 0 violations and 0 antenna violations. Shift hold with ``scan_en`` timed, extracted, in that session: +35.1, +18.0 and +6.0 ps at SS, TT and FF. The stage reports 125,033 cells and 19,441.7 um2, as in ``full_r11e``.
+- Finish stage: core_clk setup +23.3 ps at SS extracted, cap_clk +365.0 and apb_clk +3,823.0 ps. Then GDS (21:32) and the three views (21:38). The views equal the committed ones of ``full_r11e`` byte for byte, sorting included, and so does the LEF.
+- Sign-off (``signoff run signoff/wcp.toml -j 12 --record``), 54 minutes:
+
+.. code-block:: text
+
+   PASS  lock (2 of 2), rebuilt (4 of 4), size, structure, placement, design, grid, crossings, bench, lvs (7 of 7),
+         electrical (13 of 13), parasitics, slack (42 of 42), corners, coverage, equiv, power, macros, exceptions (3 of 3),
+         constrained, clocks (16 of 16), sdc, ir, rtl (6 of 6), routing (6 of 6), drc (3 of 3), gatesim, mutants, goals
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   figures: ... die_area_um2=53785 cell_area_um2=19440 power_mw=75.616 setup_slack_ns=0.023343 hold_slack_ns=0.007036 ...
+   SIGNOFF PASS wcp: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+The renewed ``runs/signoff.csv`` equals the committed one, which ``full_r11e`` had written. The whole run took 5 h 42 min from the clone to the end of the sign-off step.

@@ -7,12 +7,12 @@ Wiarton-WCP is the waveform capture and deconvolution processor of a laser pulse
 Routed block of run `full_r11e`, drawn by `make layout-picture` (`flow/picture.py`) from its `final.def`: the nine SRAMs in dark grey with their soft pin channels in beige, cells coloured by unit (capture blue, correction green, forward transform orange, kernel multiply red, inverse transform purple, stitch teal, control olive), cells whose synthesized names carry no unit in grey, and the pins in red on the west, south and north edges. Taps, fill and decap are left out.
 
 The block is **signed off** as release 1.1 (commit 865ddf2, tag `v1.1`). `signoff run signoff/wcp.toml --release` ran in full on run `full_r11e` (2 h 19 min at `-j 5`, with the lock compared) and ended in **SIGNOFF PASS**: 30 checks passed, and frozen, antenna, levels and faults had nothing to judge. No `wcp:` row stands in `signoff/pending`.
-- Run `full_r11e` is the routed block of `full_r11` (`make signoff` from an empty build folder) put through the ECO stage, which is now part of the chain to GDS. Its `make signoff SIGNOFF_FLAGS=--record` at commit aac03c9 renewed `runs/signoff.csv`.
+- Run `full_r12` is `make signoff SIGNOFF_FLAGS=--record` from an empty build folder in a fresh clone at commit 7a744c8 (the design files of release 1.1), at `FLOW_THREADS=10`, with the ECO stage and the sorted views in the chain. Its sign-off step ended in **SIGNOFF PASS** with the lock compared: 29 checks passed, record was not compared since the run renewed `runs/signoff.csv`, and the renewed file equals the committed one. Its views equal the committed ones byte for byte.
 - **The own reports:** hold now passes at SS, TT and FF in both modes, `scan_en` timed included. Scan-sim, reset-x and floorplan-final pass. Clock insertion and skew at SS still miss, as listed under open items, so the `make signoff` target exits non-zero; the sign-off clocks check passes.
 
 ## Targets and results
 
-Figures of run `full_r11e` (`FLOW_THREADS=10`): the routed database of run `full_r11` (`make signoff` from an empty build folder at commit 98183c7), put through the ECO, finish, GDS and view stages of commit aac03c9. Sign-off figures are from its `signoff run signoff/wcp.toml --record` (`runs/signoff.csv`). Own figures are from `scripts/block_reports.py` (the recipe of `make reports`) on its final database with extracted parasitics (`doc/reports.rst`). Short excerpts of its setup, hold and clock reports are in `runs/excerpts_full_r11e.rst`.
+Figures of run `full_r12` (`make signoff` from an empty build folder at commit 7a744c8, `FLOW_THREADS=10`). Its figures equal those of run `full_r11e`, from which release 1.1 was signed off. Sign-off figures are from its `signoff run signoff/wcp.toml --record` (`runs/signoff.csv`). Own figures are from `scripts/block_reports.py` (the recipe of `make reports`) on its final database with extracted parasitics (`doc/reports.rst`). Short excerpts of its setup, hold and clock reports are in `runs/excerpts_full_r12.rst`.
 
 | target | specification | measured | source |
 |---|---|---|---|
@@ -67,26 +67,22 @@ Each flow stage saves a database and is rebuilt only when the content of its inp
 | `constraints/`, `flow/`, `scripts/` | SDC of both modes, the Yosys and OpenROAD stage scripts, own checks |
 | `signoff/` | sign-off configuration, locked limits, pending items |
 | `runs/` | table of runs and records, sign-off figures (`runs/signoff.csv`) |
-| `views/` | hand-off views as built in run `full_r11e`: abstract LEF and Liberty at SS, TT and FF |
+| `views/` | hand-off views as built in runs `full_r11e` and `full_r12`: abstract LEF and Liberty at SS, TT and FF |
 
 ## Open items
 
 `signoff/pending` holds a row for each own check that misses and for the one early-run item. In short:
 
-- Clock insertion and skew (own clock report, runs `full_r10`, `full_r10f` and `full_r11e`, SS): core_clk 359.5 ps (latest rising arrival 348.6) and 85.8 ps, scan_clk over the three trees 413.7 and 97.7 ps, against 350 and 80. TT and FF meet both targets in every domain (scan_clk at TT: 310.4 and 62.3 ps). Three structures were tried (`runs/clock_structure.rst`, `runs/closure.rst`). The core tree's depth under 17,936 sinks and the clone level set the latest arrival. scan_clk adds its scan gate, branch and mux ahead of the same tree.
+- Clock insertion and skew (own clock report, runs `full_r10`, `full_r10f`, `full_r11e` and `full_r12`, SS): core_clk 359.5 ps (latest rising arrival 348.6) and 85.8 ps, scan_clk over the three trees 413.7 and 97.7 ps, against 350 and 80. TT and FF meet both targets in every domain (scan_clk at TT: 310.4 and 62.3 ps). Three structures were tried (`runs/clock_structure.rst`, `runs/closure.rst`). The core tree's depth under 17,936 sinks and the clone level set the latest arrival. scan_clk adds its scan gate, branch and mux ahead of the same tree.
 - The free-register padding at the tree stage overshot the gated mean by 10 ps, since its loop stops only once within 3 ps below the target.
 - The cell count is more than twice the planned 50,000. The seven complex multipliers and the transform delay lines dominate (area account in the specification). TAPS is set to 3, its smallest accepted value.
 - The power grid puts M8 straps over the macros only, since M8 over the rows cut the rails off from M9 (`runs/pdn_m8_over_rows.rst`).
 - Five branches stay uncovered (`tb/README.rst`): four in the capture FIFO that run only when it is full, which the specified clocks never reach, and the scan_clk arm of the clock mux, which the testbench never selects.
 - One mutant survives in control logic (`tb/README.rst`): `in_first` inverted in the forward transform's tag write pointer. The pointer toggles 255 times a pass, an odd count, so it holds the same value at every first sample.
-- The ECO stage is in the chain from commit a4d3a84. Its router session holds every routed net as fixed shapes while it routes the changed nets (`runs/closure.rst`). On `full_r11e` it routed the 5 changed nets with 0 violations, in 6 min 33 s.
-  - `full_r11e` started from `full_r11`'s routed database, not from an empty build folder. The stages up to detailed routing are unchanged since `full_r11`'s commit, so make did not run them again.
+- The ECO stage is in the chain from commit a4d3a84. Its router session holds every routed net as fixed shapes while it routes the changed nets (`runs/closure.rst`). On `full_r12` it added 2 hold buffers and routed the 5 changed nets with 0 violations.
   - Before the fix, the edit session's extraction reordered every wire. The DEF of those wires then lost 25 M2 wire ends in the GDS, and sign-off lvs failed. The extraction now runs in a session of its own.
-- `write_timing_model` does not keep the order of the timing arcs of `cap_rst_n` and `core_rst_n` from run to run. The views of the first two passes of `full_r11e` held the same lines in a different order, so sign-off `rebuilt` failed twice. `make views` now puts each pin's timing groups in a fixed order (`scripts/sort_liberty_arcs.py`). With `full_r11e`'s views sorted that way, `signoff run --only rebuilt` passed 4 of 4. No full run has made its views that way yet.
-- Run `full_r11` is `make signoff` from an empty build folder, in a fresh clone at the release commit 98183c7, at `FLOW_THREADS=10`.
-  - It took 6 h 15 min beside other runs, and detailed routing peaked at 42.8 GB resident.
-  - Its sign-off step ended in SIGNOFF PASS: 29 checks passed, and lock had nothing to compare in a clone. The record check matched all 17 items of the `runs/signoff.csv` of that time (`full_r10f`).
-  - At that commit the ECO stage was not in the chain, so its own hold report still missed on `scan_en`.
+- `write_timing_model` does not keep the order of the timing arcs of `cap_rst_n` and `core_rst_n` from run to run. The views of the first two passes of `full_r11e` held the same lines in a different order, so sign-off `rebuilt` failed twice. `make views` now puts each pin's timing groups in a fixed order (`scripts/sort_liberty_arcs.py`). With `full_r11e`'s views sorted that way, `signoff run --only rebuilt` passed 4 of 4. Run `full_r12` made its views that way from an empty build folder, and sign-off `rebuilt` passed 4 of 4.
+- Run `full_r12` took 5 h 42 min from the clone to the end of its sign-off step, with nothing large beside it. Detailed routing took 2 h 42 min and peaked at 47.8 GB as the router counts it, with a 20 GB swap file under /var/cache. An earlier start of the same run was lost with its machine during detailed routing.
 - There is one level, so flat timing across levels does not apply.
 
 ## Releases
