@@ -354,7 +354,7 @@ The test command of the README, ``.ci/run`` with an empty HOME at ``FLOW_THREADS
 Run full_r12, detailed routing and after
 ----------------------------------------
 
-Detailed routing ended at 21:17 with 0 violations after 19 passes (34,202, 6,355, 4,727, 269, 35, 25, 24, then 4 or 3 until the last), 0 antenna violations, 2 h 32 min of router time within a stage of 2 h 42 min. The router reports a peak of 47,800 MB, with a 20 GB swap file under /var/cache.
+Detailed routing ended at 21:17 with 0 violations after 19 passes (34,202, 6,355, 4,727, 269, 35, 25, 24, 24, then 3 or 4 until the last), 0 antenna violations, 2 h 32 min of router time within a stage of 2 h 42 min. The router reports a peak of 47,800 MB, with a 20 GB swap file under /var/cache.
 
 - ECO stage (21:17 to 21:29): the edit session read -21.3 ps on the ``scan_en`` paths in shift, added 2 hold buffers and changed 4 nets; the router session routed the changed nets with 0 violations and 0 antenna violations. Shift hold with ``scan_en`` timed, extracted, in that session: +35.1, +18.0 and +6.0 ps at SS, TT and FF. The stage reports 125,033 cells and 19,441.7 um2, as in ``full_r11e``.
 - Finish stage: core_clk setup +23.3 ps at SS extracted, cap_clk +365.0 and apb_clk +3,823.0 ps. Then GDS (21:32) and the three views (21:38). The views equal the committed ones of ``full_r11e`` byte for byte, sorting included, and so does the LEF.
