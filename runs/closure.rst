@@ -370,3 +370,7 @@ Detailed routing ended at 21:17 with 0 violations after 19 passes (34,202, 6,355
    SIGNOFF PASS wcp: 29 passed; not applicable: frozen, antenna, levels, faults, record
 
 The renewed ``runs/signoff.csv`` equals the committed one, which ``full_r11e`` had written. The whole run took 5 h 42 min from the clone to the end of the sign-off step.
+
+The own checks of the same make run, on its final database with extracted parasitics: ``block_reports`` hold PASS (+35.1, +18.4 and +7.0 ps at SS, TT and FF in each mode, ``scan_en`` timed), clocks FAIL on the four pending items (core_clk insertion 359.5 and skew 85.8 ps, scan_clk 413.7 and 97.7 ps, at SS), cells PASS; ``scan_shift`` PASS in 441 s (16 chains, 2,656 pattern bits each, ``scan_out`` low in all 32 samples with ``scan_mode`` low); ``reset_x`` PASS, and its self-test flagged ``m_axis_tvalid`` in 183 samples; ``check_floorplan --stage final`` 12 passed, 0 failed. The make target exited with status 2 on the clock report's misses, 6 h 1 min after it started, with 48.9 GB peak resident for the chain.
+
+The final database has the same size as ``full_r11e``'s (223,880,793 bytes). The generated ``doc/reports.rst`` differs from ``full_r11e``'s only in its header, the excerpts (``excerpts_full_r12.rst``, ``make excerpts``) only in their run name and commit, and the layout picture ``layout_full_r12.png`` (``make layout-picture``) equals ``layout_full_r11e.png`` byte for byte.

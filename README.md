@@ -4,11 +4,11 @@ Wiarton-WCP is the waveform capture and deconvolution processor of a laser pulse
 
 ![wcp routed](doc/images/wcp_routed.png)
 
-Routed block of run `full_r11e`, drawn by `make layout-picture` (`flow/picture.py`) from its `final.def`: the nine SRAMs in dark grey with their soft pin channels in beige, cells coloured by unit (capture blue, correction green, forward transform orange, kernel multiply red, inverse transform purple, stitch teal, control olive), cells whose synthesized names carry no unit in grey, and the pins in red on the west, south and north edges. Taps, fill and decap are left out.
+Routed block of run `full_r12` (equal to that of `full_r11e`), drawn by `make layout-picture` (`flow/picture.py`) from its `final.def`: the nine SRAMs in dark grey with their soft pin channels in beige, cells coloured by unit (capture blue, correction green, forward transform orange, kernel multiply red, inverse transform purple, stitch teal, control olive), cells whose synthesized names carry no unit in grey, and the pins in red on the west, south and north edges. Taps, fill and decap are left out.
 
 The block is **signed off** as release 1.1 (commit 865ddf2, tag `v1.1`). `signoff run signoff/wcp.toml --release` ran in full on run `full_r11e` (2 h 19 min at `-j 5`, with the lock compared) and ended in **SIGNOFF PASS**: 30 checks passed, and frozen, antenna, levels and faults had nothing to judge. No `wcp:` row stands in `signoff/pending`.
 - Run `full_r12` is `make signoff SIGNOFF_FLAGS=--record` from an empty build folder in a fresh clone at commit 7a744c8 (the design files of release 1.1), at `FLOW_THREADS=10`, with the ECO stage and the sorted views in the chain. Its sign-off step ended in **SIGNOFF PASS** with the lock compared: 29 checks passed, record was not compared since the run renewed `runs/signoff.csv`, and the renewed file equals the committed one. Its views equal the committed ones byte for byte.
-- **The own reports:** hold now passes at SS, TT and FF in both modes, `scan_en` timed included. Scan-sim, reset-x and floorplan-final pass. Clock insertion and skew at SS still miss, as listed under open items, so the `make signoff` target exits non-zero; the sign-off clocks check passes.
+- **The own checks of `full_r12`:** hold passes at SS, TT and FF in both modes, `scan_en` timed included. Scan-sim, reset-x and floorplan-final pass. Clock insertion and skew at SS still miss, as listed under open items, so the `make signoff` target exits non-zero (status 2, after 6 h 1 min); the sign-off clocks check passes.
 
 ## Targets and results
 
