@@ -10,8 +10,9 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 
 # shift mode: the clock muxes pass scan_clk to all three trees
 set_case_analysis 1 [get_ports scan_mode]
-# shift mode: every scan flop takes SI and every clock gate is held open
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is 1 while the chains shift, so every scan flop takes SI and every clock gate is held open. It is timed
+# as a shift input below, with no case on it: OpenSTA passes no clock edge through a clock gate whose SE is held
+# at a constant 1, which would leave the registers behind the gates, their scan links and the scan_en net untimed.
 
 # drivers, loads and derates
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
@@ -30,7 +31,7 @@ source /opt/signoff/sdc.tcl
 # ports
 set inputs {}
 foreach port [all_inputs] {
-    if {[get_full_name $port] ni {core_clk cap_clk apb_clk scan_clk core_rst_n cap_rst_n apb_presetn scan_mode scan_en}} {
+    if {[get_full_name $port] ni {core_clk cap_clk apb_clk scan_clk core_rst_n cap_rst_n apb_presetn scan_mode}} {
         lappend inputs $port
     }
 }
@@ -41,7 +42,7 @@ set_output_delay {*}$outside -min 0 [all_outputs]
 set_output_delay {*}$outside -max 5500 [all_outputs]
 
 # D inputs of flip-flops
-# scan_en is 1, so every scan flop takes SI and no D input is captured. The synchronizer flops outside the chains
+# scan_en is 1 while the chains shift, so every scan flop takes SI and no D input is captured. The synchronizer flops outside the chains
 # feed the chains only through D inputs of scan flops, and their own outputs reach no clock, reset or scan pin,
 # so their D paths carry nothing that shifting observes. Paths into D are therefore not timed in this mode.
 # The scan shift simulation (scripts/scan_shift.py) asserts it: every chain shifts exactly while all other inputs,

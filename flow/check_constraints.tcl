@@ -8,13 +8,7 @@ source $platform_dir/setRC.tcl
 set log $out/constraints_$mode.log
 tee -file $log [list read_sdc $::env(SDC_DIR)/wcp_$mode.sdc]
 
-# OpenSTA passes no clock edge through an ICG whose SE is held at 1, which would leave every gated register unclocked in shift
-if {$mode eq "shift"} {
-    unset_case_analysis [get_ports scan_en]
-    set_input_delay -clock scan_clk -min 0 [get_ports scan_en]
-    set_input_delay -clock scan_clk -max 5500 [get_ports scan_en]
-}
-
+# the constraints are checked as delivered, with nothing added or lifted here
 tee -file $out/check_setup_$mode.rpt {check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks -multiple_clock}
 tee -file $out/input_delays_$mode.rpt {check_setup -verbose -no_input_delay -no_output_delay}
 

@@ -26,15 +26,10 @@ foreach net [$block getNets] {
 
 # parasitics of the routed wires (from flow/eco_extract.tcl, so that this session's database keeps the router's
 # wires as they are) go in before the constraints, so that the mean clock arrival that they take for scan_en sees
-# the wires, and again after them, as the block reports load them. The shift constraints hold scan_en at 1, which
-# leaves the registers behind a clock gate untimed in OpenSTA, so the case is lifted and scan_en gets the shift
-# input budget, as in the block reports' shift sessions.
+# the wires, and again after them, as the block reports load them. The shift constraints time scan_en as a shift
+# input, as delivered.
 read_spef $out/eco_route.spef
 read_sdc $::env(SDC_DIR)/wcp_shift.sdc
-unset_case_analysis [get_ports scan_en]
-set outside [at_mean_arrival scan_clk]
-set_input_delay {*}$outside -min 0 [get_ports scan_en]
-set_input_delay {*}$outside -max 5500 [get_ports scan_en]
 read_spef $out/eco_route.spef
 report_worst_slack -min -digits 1
 report_tns -min -digits 1

@@ -141,10 +141,6 @@ extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $out/eco.spef
 read_spef $out/eco.spef
 read_sdc $::env(SDC_DIR)/wcp_shift.sdc
-unset_case_analysis [get_ports scan_en]
-set outside [at_mean_arrival scan_clk]
-set_input_delay {*}$outside -min 0 [get_ports scan_en]
-set_input_delay {*}$outside -max 5500 [get_ports scan_en]
 read_spef $out/eco.spef
 report_worst_slack -min -digits 1
 report_tns -min -digits 1

@@ -11,9 +11,10 @@ set_wire_rc -clock -layer M5
 set_routing_layers -signal $route_bottom_layer-$max_signal_layer -clock $clock_bottom_layer-$max_signal_layer
 set block [ord::get_db_block]
 
-# an ICG whose SE is held at 1 passes no clock edge in OpenSTA, so the case on scan_en is lifted
-# and the gated registers' scan links are timed like the others
-unset_case_analysis [get_ports scan_en]
+# The shift constraints time scan_en as an input. Its buffer tree is built only in the global-route stage, so
+# its paths are left out of this repair (they are repaired by the ECO stage on the routed wires, in the delivered
+# constraints); this exception lives only in this session and is not delivered.
+set_false_path -from [get_ports scan_en]
 estimate_parasitics -placement
 report_worst_slack -min -digits 1
 report_tns -min -digits 1

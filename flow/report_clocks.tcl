@@ -54,14 +54,14 @@ if {$mode eq "func"} {
     read_sdc $::env(SDC_DIR)/wcp_func_scan.sdc
 }
 
-# OpenSTA passes no clock edge through an ICG whose SE is held at 1, which would leave every gated register unclocked in shift
+# OpenSTA passes no clock edge through an ICG whose SE is held at 1, so the shift constraints must leave scan_en
+# free and time it as an input; the report says what the delivered file does, and the block reports fail on a case
 if {$mode eq "shift"} {
-    unset_case_analysis [get_ports scan_en]
+    set case [sta::pin_case_logic_value [sta::find_pin scan_en]]
+    # the register that the file's input budgets refer to, found as the file finds it
     set outside [at_mean_arrival scan_clk]
-    set_input_delay {*}$outside -min 0 [get_ports scan_en]
-    set_input_delay {*}$outside -max 5500 [get_ports scan_en]
     set reference [expr {[llength $outside] > 2 ? [get_full_name [lindex $outside 3]] : "-"}]
-    puts "report: scan_en case=free clock=scan_clk reference_pin=$reference"
+    puts "report: scan_en case=[expr {$case eq "X" ? "free" : $case}] clock=scan_clk reference_pin=$reference"
 }
 load_parasitics $spef
 

@@ -183,6 +183,7 @@ module wcp #(
         .cap_trig            (cap_trig),
         .capture_enable      (capture_enable),
         .wait_trigger        (wait_trigger),
+        .record_active       (record_active),
         .sample_read_enable  (sample_read_enable),
         .sample_read_channel (sample_read_channel),
         .sample_read_address (sample_read_address),

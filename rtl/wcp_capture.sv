@@ -10,6 +10,7 @@ module wcp_capture (
     input  logic         cap_trig,
     input  logic         capture_enable,
     input  logic         wait_trigger,
+    input  logic         record_active,
     input  logic         sample_read_enable,
     input  logic [1:0]   sample_read_channel,
     input  logic [7:0]   sample_read_address,
@@ -52,7 +53,10 @@ module wcp_capture (
 
     assign start = beat_valid & beat_trigger & wait_trigger & ~capturing;
     assign record_beat = beat_valid & capturing;
-    assign missed = beat_valid & beat_trigger & (capturing | (capture_enable & ~wait_trigger));
+    // a trigger is counted as missed only while a record is under way: while this unit captures, or while control
+    // holds the record (capturing or processing). control keeps capture_enable one cycle past a DISARM, so the
+    // enable does not tell an idle block from a busy one.
+    assign missed = beat_valid & beat_trigger & (capturing | record_active);
     assign abort = cap_reset_core & capturing;
 
     always_ff @(posedge core_clock) begin

@@ -43,9 +43,11 @@ module wcp_stitch_selector (
     end
   end
 
-  // lowest clean channel
+  // lowest clean channel; choice is read as CHOICE0 and CHOICE1, so it has a reset value
   always_ff @(posedge clock) begin
-    if (stage[1]) begin
+    if (reset) begin
+      choice <= '0;
+    end else if (stage[1]) begin
       for (int b = 0; b < BLOCKS; b++) begin
         if (!flagged[0][b])
           choice[2*b +: 2] <= 2'd0;
@@ -82,9 +84,12 @@ module wcp_stitch_selector (
     end
   end
 
-  // counts
+  // counts, read as HARD and PASSES, so they have a reset value
   always_ff @(posedge clock) begin
-    if (stage[3]) begin
+    if (reset) begin
+      hard_count <= '0;
+      pass_count <= '0;
+    end else if (stage[3]) begin
       logic [5:0] hard_total;
       logic [5:0] pass_total;
       hard_total = '0;

@@ -179,7 +179,9 @@ def check_session(session):
         need(header and (header["corner"], header["mode"]) == (session.corner, session.mode), "session header missing or wrong")
         need(session.has("report", "tree"), "no clock tree record")
         need(session.has("report", "parasitics"), "no parasitics record")
-        need(session.mode != "shift" or session.has("report", "scan_en"), "scan_en was not freed in shift")
+        scan_en = session.first("report", "scan_en")
+        need(session.mode != "shift" or (scan_en and scan_en["case"] == "free"),
+             f"scan_en is not free in shift (case {scan_en and scan_en['case']}), so the gated registers are untimed")
         need(session.has("clocks", "unclocked") and session.has("clocks", "done"), "clock section missing or cut short")
         parasitics = session.first("report", "parasitics")
         need(not parasitics or not parasitics["unannotated"],
@@ -265,9 +267,8 @@ def header(title, context, timing):
     if timing:
         lines += [
             "corners      SS, TT, FF with one corner loaded a session; modes func (wcp_func.sdc) and shift (wcp_shift.sdc)",
-            "shift        the scan_en case analysis is removed and scan_en gets the shift input budget (0 and 5,500 ps",
-            "             at the mean scan_clk arrival), because OpenSTA passes no clock edge through an ICG whose SE",
-            "             is held at 1; the D paths of the scan flops are then timed under scan_clk as well",
+            "shift        the shift constraints as delivered: scan_en is a shift input (0 and 5,500 ps at the mean",
+            "             scan_clk arrival) with no case analysis, so every clock gate passes scan_clk in OpenSTA",
         ]
     return lines
 
