@@ -140,7 +140,7 @@ Registers
 
 Registers are 32 bits wide, at word addresses. Bits not listed read as 0 and ignore writes. Every access crosses into ``core_clk`` and takes a few cycles of each clock, with wait states on ``apb_pready``.
 
-Busy is the time from the trigger beat to the acceptance of beat 1023 of the record. An access marked *refused while busy* completes with ``apb_pslverr`` high and no effect when it is made while busy. An access to an address that is not listed also completes with ``apb_pslverr`` high, reads 0 and has no effect.
+Busy is the time from the trigger beat to the acceptance of beat 1023 of the record. An access marked *refused while busy* completes with ``apb_pslverr`` high and no effect when it is made while busy. An access to an address that is not listed also completes with ``apb_pslverr`` high, reads 0 and has no effect. A write to an RO register completes without error and has no effect. Every write returns 0 on ``apb_prdata``.
 
 .. list-table::
    :header-rows: 1
@@ -177,19 +177,19 @@ Busy is the time from the trigger beat to the acceptance of beat 1023 of the rec
    * - 0x018
      - ``HARD``
      - RO
-     - bits 5:0, hard channel switches in the last processed record
+     - bits 5:0, hard channel switches of the latest record. Reset 0. Updated when processing of a record starts.
    * - 0x01C
      - ``PASSES``
      - RO
-     - bits 5:0, passes of the last processed record (22 to 43)
+     - bits 5:0, passes of the latest record, 22 to 43 after a record. Reset 0. Updated when processing of a record starts.
    * - 0x020
      - ``CHOICE0``
      - RO
-     - channel chosen for blocks 0 to 15 of the last processed record, block b in bits 2b+1:2b
+     - channel chosen for blocks 0 to 15 of the latest record, block b in bits 2b+1:2b. Reset 0. Updated when processing of a record starts.
    * - 0x024
      - ``CHOICE1``
      - RO
-     - blocks 16 to 21 in bits 11:0, block b in bits 2(b-16)+1:2(b-16)
+     - blocks 16 to 21 in bits 11:0, block b in bits 2(b-16)+1:2(b-16). Reset 0. Updated when processing of a record starts.
    * - 0x028
      - ``KADDR``
      - RW
@@ -201,7 +201,7 @@ Busy is the time from the trigger beat to the acceptance of beat 1023 of the rec
    * - 0x040 + 4i
      - ``FLAGS0`` to ``FLAGS7``
      - RO
-     - saturation flags of the last capture: register i = 2c + h holds channel c, segments 32h to 32h+31, segment s in bit s-32h
+     - saturation flags of the latest capture: register i = 2c + h holds channel c, segments 32h to 32h+31, segment s in bit s-32h. Cleared at the trigger beat and set as the capture's beats arrive.
    * - 0x080 + 4c
      - ``ATT0`` to ``ATT3``
      - RW
@@ -217,9 +217,9 @@ Busy is the time from the trigger beat to the acceptance of beat 1023 of the rec
    * - 0x200 + 4(8(4c+p)+k)
      - ``COEF``
      - RW
-     - bits 11:0, signed FIR coefficient k of channel c, phase p, 1024 is 1.0. Only k below TAPS is present; k from TAPS to 7 reads 0 and ignores writes without an error. Reset 1024 for the centre tap k = (TAPS-1) div 2, else 0. Writes refused while busy.
+     - bits 11:0, signed FIR coefficient k of channel c, phase p, 1024 is 1.0. Only k below TAPS is present. Coefficients k from TAPS to 7 read 0 and ignore writes without an error. Reset 1024 for the centre tap k = (TAPS-1) div 2, else 0. While busy, a write to any k is refused.
 
-Reads of ``OFFSET``, ``GAIN``, ``COEF`` and ``ATT`` are never refused. The kernel SRAM has no reset value, so every bin in use must be written after power-up. A kernel must have an impulse response that is zero outside taps 0 to 64 (specification, section Arithmetic).
+Reads of ``OFFSET``, ``GAIN``, ``COEF`` and ``ATT`` are never refused. ``HARD``, ``PASSES``, ``CHOICE0`` and ``CHOICE1`` hold the new record's values within 5 ``core_clk`` cycles of the start of processing. The kernel SRAM has no reset value, so every bin in use must be written after power-up. A kernel must have an impulse response that is zero outside taps 0 to 64 (specification, section Arithmetic).
 
 Requests that meet
 ==================
@@ -234,7 +234,7 @@ Requests that meet
      - the beat is not accepted and not counted
    * - trigger while armed
      - starts the record
-   * - trigger on beats 1 to 511 of a capture, or while processing
+   * - trigger on any later beat until the record ends
      - ignored and counted in ``MISSED``
    * - ``CTRL.ARM`` while armed or busy
      - ignored, no error
@@ -242,6 +242,8 @@ Requests that meet
      - ignored, no error
    * - ``CTRL.ARM`` and ``CTRL.DISARM`` in one write
      - ``DISARM`` wins: an armed block goes idle and an idle block stays idle
+   * - trigger and a ``CTRL`` write, the end of a record or an abort in the same period
+     - the order in which the core domain sees them decides
    * - capture SRAM write against read
      - cannot meet: the record is single-buffered, written only while capturing and read only while processing, and no capture starts before the previous record has ended
    * - kernel access (``KDATA``) while busy
@@ -281,9 +283,9 @@ Each reset is asserted asynchronously and released inside the block in step with
      - clears the input registers and the capture FIFO, and drops beats. A capture in progress is aborted: the flags are cleared, ``IRQ_STATUS.ABORT`` is set and the block returns to idle, or to armed when ``CTRL.AUTO_REARM`` is set. An armed block stays armed. Processing and the output stream go on unchanged.
    * - ``apb_presetn``
      - 80 ns (8 ``apb_clk`` cycles)
-     - returns the APB slave and both sides of the bridge to idle; an access in flight is dropped. ``apb_irq`` is low until the first ``apb_clk`` cycles after the release show the interrupt level again. Core registers and the record are unchanged.
+     - returns the APB slave and both sides of the bridge to idle. An access in flight is dropped and takes effect either wholly or not at all (a write or ``KDATA`` access that has already reached the core can complete there). ``apb_irq`` is low until the first ``apb_clk`` cycles after the release show the interrupt level again. Core registers and the record are unchanged.
 
-After each reset ends, the first access is served normally: an APB transfer that starts in the first ``apb_clk`` cycle after ``apb_presetn`` or ``core_rst_n`` rises completes, with ``apb_pslverr`` only while the core domain is still leaving reset. A beat in the first ``cap_clk`` cycle after ``cap_rst_n`` rises is accepted once the core domain has also left reset. The stream is ready for a new record as soon as the block is armed.
+An APB transfer that starts in the first ``apb_clk`` cycle after ``apb_presetn`` rises is served normally. After ``core_rst_n`` rises, a transfer whose setup phase falls in the first 3 ``apb_clk`` cycles, counting the cycle in which the reset rises, completes with ``apb_pslverr`` and no effect, one in the 4th may do so, and later ones are served. A beat in the first ``cap_clk`` cycle after ``cap_rst_n`` rises is accepted once the core domain has also left reset. The stream is ready for a new record as soon as the block is armed.
 
 Scan
 ====

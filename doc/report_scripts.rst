@@ -27,7 +27,7 @@ Parasitics come from the SPEF given by ``--spef``. It is read before the SDC, so
 
 Clocks are propagated when the database holds a clock tree, which is taken to be the case when no net at a clock sink drives more than 64 sinks. Before the tree the clocks are ideal and the clock report fails.
 
-In shift, OpenSTA passes no clock edge through an ICG whose SE input is held at 1 by case analysis, which would leave every gated register unclocked. The sessions therefore remove the case analysis on ``scan_en`` and give it the shift input budget (0 and 5,500 ps) against the mean ``scan_clk`` arrival. Note that the D paths of the scan flops are then timed under ``scan_clk`` as well.
+The sessions read the constraints as delivered and add or remove nothing. In shift, ``scan_en`` carries no case analysis and is timed as a shift input (0 and 5,500 ps at the mean ``scan_clk`` arrival). OpenSTA passes no clock edge through an ICG whose SE input is held at 1 by case analysis, which would leave every gated register unclocked, so a shift session fails when ``scan_en`` carries a case.
 
 Failures
 ========

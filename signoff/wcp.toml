@@ -98,7 +98,7 @@ reason = "held by the APB side from the request until the acknowledge; the core 
 [[crossing]]
 scheme = "other"
 from = ["u_control.response_rdata", "u_control.response_error"]
-reason = "the core side loads the response before it raises the acknowledge and holds it until the next request; the APB side asserts apb_pready only after the synchronized acknowledge, so apb_prdata and apb_pslverr are stable whenever they are sampled"
+reason = "the core side loads the response on the core_clk edge that raises the acknowledge and holds it until the next request. The APB side takes it into apb_prdata and apb_pslverr on the apb_clk edge after the two-flop synchronized acknowledge, at least two apb_clk periods after the launch, and wcp_func.sdc bounds every core_clk to apb_clk path by 10 ns, so the response has settled when it is taken"
 
 [[rebuilt]]
 committed = "views/wcp.lef"

@@ -6,7 +6,7 @@ Wiarton-WCP is the waveform capture and deconvolution processor of a laser pulse
 
 Routed block of run `full_r12` (equal to that of `full_r11e`), drawn by `make layout-picture` (`flow/picture.py`) from its `final.def`: the nine SRAMs in dark grey with their soft pin channels in beige, cells coloured by unit (capture blue, correction green, forward transform orange, kernel multiply red, inverse transform purple, stitch teal, control olive), cells whose synthesized names carry no unit in grey, and the pins in red on the west, south and north edges. Taps, fill and decap are left out.
 
-The block is **signed off** as release 1.1 (commit 865ddf2, tag `v1.1`). `signoff run signoff/wcp.toml --release` ran in full on run `full_r11e` (2 h 19 min at `-j 5`, with the lock compared) and ended in **SIGNOFF PASS**: 30 checks passed, and frozen, antenna, levels and faults had nothing to judge. No `wcp:` row stands in `signoff/pending`.
+The block is **signed off** as release 1.1 (commit 865ddf2). `signoff run signoff/wcp.toml --release` ran in full on run `full_r11e` (2 h 19 min at `-j 5`, with the lock compared) and ended in **SIGNOFF PASS**: 30 checks passed, and frozen, antenna, levels and faults had nothing to judge. No `wcp:` row stands in `signoff/pending`.
 - Run `full_r12` is `make signoff SIGNOFF_FLAGS=--record` from an empty build folder in a fresh clone at commit 7a744c8 (the design files of release 1.1), at `FLOW_THREADS=10`, with the ECO stage and the sorted views in the chain. Its sign-off step ended in **SIGNOFF PASS** with the lock compared: 29 checks passed, record was not compared since the run renewed `runs/signoff.csv`, and the renewed file equals the committed one. Its views equal the committed ones byte for byte.
 - **The own checks of `full_r12`:** hold passes at SS, TT and FF in both modes, `scan_en` timed included. Scan-sim, reset-x and floorplan-final pass. Clock insertion and skew at SS still miss, as listed under open items, so the `make signoff` target exits non-zero (status 2, after 6 h 1 min); the sign-off clocks check passes.
 
@@ -26,7 +26,7 @@ Figures of run `full_r12` (`make signoff` from an empty build folder at commit 7
 | hold buffers | under 10% of standard-cell area | 3.70% (7,046 cells) | own hold report |
 | skew, each domain, SS | at most 80 ps | core_clk 85.8, cap_clk 45.8, apb_clk 5.5 ps; scan_clk over the three trees 97.7 ps | own clock report |
 | insertion delay, SS | at most 350 ps | core_clk 359.5 ps (latest rising arrival 348.6), cap_clk 240.3, apb_clk 108.6 ps; scan_clk 413.7 ps | own clock report |
-| clock slew | at most 60 ps at TT | 43.9 ps at the worst sink pin | sign-off clocks |
+| clock slew | at most 60 ps at TT | 43.9 ps over the register clock pins in the sign-off of run `full_r10` (the sign-off clocks check of `full_r12` passes); 72.4 ps at TT and 105.2 ps at SS over all sinks, the 13 SRAM clock pins included, in the own clock report | sign-off clocks; own clock report |
 | port skew | 5% of the period | met for every clock | sign-off clocks |
 | SLVT share | at most 28% of cells | 1.56% | own cell report |
 | routing | no overflow, no DRC marker | no global-route overflow, 0 violations after detailed routing; sign-off routing and drc find nothing (the DRC deck ran on 116 of 580 windows) | flow; sign-off routing and drc |
@@ -87,8 +87,8 @@ Each flow stage saves a database and is rebuilt only when the content of its inp
 
 ## Releases
 
-- **Release 1.1** is commit 865ddf2 (tag `v1.1`). `signoff run signoff/wcp.toml --release` passed on its layout, run `full_r11e`, with the lock compared and `runs/signoff.csv` as recorded from that layout (record 17 of 17). Its views are those in `views/`. The open items above stand in this release: the own clock insertion and skew targets. The run is recorded in `runs/closure.rst`.
-- **Release 1.0** is commit 98183c7 (tag `v1.0`), signed off the same way on run `full_r10f`. `make signoff` from an empty build folder in a fresh clone of that commit (run `full_r11`) reproduced its figures, and its record check matched all 17 items. In that release, shift hold with `scan_en` timed and the ECO stage's router were still open as well.
+- **Release 1.1** is commit 865ddf2. `signoff run signoff/wcp.toml --release` passed on its layout, run `full_r11e`, with the lock compared and `runs/signoff.csv` as recorded from that layout (record 17 of 17). Its views are those in `views/`. The open items above stand in this release: the own clock insertion and skew targets. The run is recorded in `runs/closure.rst`.
+- **Release 1.0** is commit 98183c7, signed off the same way on run `full_r10f`. `make signoff` from an empty build folder in a fresh clone of that commit (run `full_r11`) reproduced its figures, and its record check matched all 17 items. In that release, shift hold with `scan_en` timed and the ECO stage's router were still open as well.
 
 ## RTL freeze
 
