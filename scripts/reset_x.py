@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Four-state reset check of wcp: no control output is X or Z around each reset."""
+"""Four-state reset check of wcp: no control output and no register read is X or Z around each reset."""
 
 import argparse
 import json
@@ -14,12 +14,14 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 BENCH = "tb/wcp_reset_x_tb.sv"
 MACROS = ["fakeram_256x128", "fakeregfile_128x64", "fakeregfile_64x64"]
 CLOCK_GATE = "ICGx1_ASAP7_75t_L"
-OUTPUTS = ["m_axis_tvalid", "m_axis_tlast", "apb_pready", "apb_pslverr", "apb_irq", "scan_out"]
+OUTPUTS = ["m_axis_tvalid", "m_axis_tlast", "apb_pready", "apb_pslverr", "apb_irq", "scan_out", "apb_prdata"]
 
-# the self-test drops the reset of this register
-SELF_TEST_FILE = "rtl/wcp_stitch_axis_slice.sv"
-SELF_TEST_OUTPUT = "m_axis_tvalid"
-SELF_TEST_LINE = re.compile(r"^\s*m_axis_tvalid <= 1'b0;\n", re.M)
+# each self-test drops one reset, which the check must flag on the output named
+SELF_TESTS = [
+    ("rtl/wcp_stitch_axis_slice.sv", re.compile(r"^\s*m_axis_tvalid <= 1'b0;\n", re.M), "m_axis_tvalid",
+     "m_axis_tvalid"),
+    ("rtl/wcp_stitch_selector.sv", re.compile(r"^\s*pass_count <= '0;\n", re.M), "pass_count", "apb_prdata"),
+]
 
 
 class CheckError(Exception):
@@ -155,28 +157,31 @@ def simulate(rtl_root, out, window, timeout):
 
 
 def self_test(out, window, timeout):
-    """Removes one output reset in a copy of the RTL, which the check must catch."""
-    copy = os.path.join(out, "self_test")
-    if os.path.isdir(copy):
-        shutil.rmtree(copy)
-    shutil.copytree(os.path.join(ROOT, "rtl"), os.path.join(copy, "rtl"))
-    shutil.copy(os.path.join(ROOT, "design.json"), copy)
-    path = os.path.join(copy, SELF_TEST_FILE)
-    with open(path) as handle:
-        text = handle.read()
-    text, count = SELF_TEST_LINE.subn("", text)
-    if count != 1:
-        raise CheckError(f"self-test: expected one reset of {SELF_TEST_OUTPUT} in {SELF_TEST_FILE}, found {count}")
-    with open(path, "w") as handle:
-        handle.write(text)
-    print(f"reset_x: self-test on a copy of the RTL without the reset of {SELF_TEST_OUTPUT} ({SELF_TEST_FILE})")
-    passed, rows = simulate(copy, os.path.join(copy, "run"), window, timeout)
-    low, known, free, unknown, high = rows[SELF_TEST_OUTPUT]
-    if passed or unknown + high == 0:
-        print(f"reset_x: self-test FAIL, the check did not flag {SELF_TEST_OUTPUT}")
-        return False
-    print(f"reset_x: self-test PASS, the check flagged {SELF_TEST_OUTPUT} in {unknown + high} samples")
-    return True
+    """Removes one reset at a time in a copy of the RTL, which the check must catch each time."""
+    caught = 0
+    for number, (name, line, register, output) in enumerate(SELF_TESTS, 1):
+        copy = os.path.join(out, f"self_test_{number}")
+        if os.path.isdir(copy):
+            shutil.rmtree(copy)
+        shutil.copytree(os.path.join(ROOT, "rtl"), os.path.join(copy, "rtl"))
+        shutil.copy(os.path.join(ROOT, "design.json"), copy)
+        path = os.path.join(copy, name)
+        with open(path) as handle:
+            text = handle.read()
+        text, count = line.subn("", text)
+        if count != 1:
+            raise CheckError(f"self-test: expected one reset of {register} in {name}, found {count}")
+        with open(path, "w") as handle:
+            handle.write(text)
+        print(f"reset_x: self-test on a copy of the RTL without the reset of {register} ({name})")
+        passed, rows = simulate(copy, os.path.join(copy, "run"), window, timeout)
+        low, known, free, unknown, high = rows[output]
+        if passed or unknown + high == 0:
+            print(f"reset_x: self-test FAIL, the check did not flag {output} without the reset of {register}")
+        else:
+            print(f"reset_x: self-test PASS, the check flagged {output} in {unknown + high} samples")
+            caught += 1
+    return caught == len(SELF_TESTS)
 
 
 def main():

@@ -25,7 +25,8 @@ module wcp_reset_x_tb;
   localparam int PSLVERR = 3;
   localparam int IRQ = 4;
   localparam int SCAN_OUT = 5;
-  localparam int OUTPUTS = 6;
+  localparam int PRDATA = 6;
+  localparam int OUTPUTS = 7;
 
   int window_cycles = 200;
 
@@ -119,18 +120,22 @@ module wcp_reset_x_tb;
       PREADY: return "apb_pready";
       PSLVERR: return "apb_pslverr";
       IRQ: return "apb_irq";
+      PRDATA: return "apb_prdata";
       default: return "scan_out";
     endcase
   endfunction
 
   function automatic string clock_of(input int index);
-    return (index == PREADY || index == PSLVERR || index == IRQ) ? "apb_clk" : "core_clk";
+    return (index == PREADY || index == PSLVERR || index == IRQ || index == PRDATA) ? "apb_clk" : "core_clk";
   endfunction
 
-  task automatic judge(input int index, input logic [15:0] value, input int width);
+  logic [11:0] read_address = '0;
+
+  task automatic judge(input int index, input logic [31:0] value, input int width);
     bit is_unknown = 1'b0;
     bit is_high = 1'b0;
     string required;
+    string label;
     if (mode[index] == FREE) begin
       samples_free[index]++;
       return;
@@ -147,12 +152,17 @@ module wcp_reset_x_tb;
       errors++;
       if (unknown[index] + high[index] <= 3) begin
         required = mode[index] == LOW ? "0" : "a known value";
+        if (index == PRDATA) label = $sformatf("apb_prdata of a read of 0x%03h", read_address);
+        else label = name_of(index);
         if (width == 1)
-          $display("reset_x: ERROR at %0.3f ns (%s): %s is %b, %s required", $realtime, phase, name_of(index),
-                   value[0], required);
+          $display("reset_x: ERROR at %0.3f ns (%s): %s is %b, %s required", $realtime, phase, label, value[0],
+                   required);
+        else if (width == 16)
+          $display("reset_x: ERROR at %0.3f ns (%s): %s is %b, %s required", $realtime, phase, label, value[15:0],
+                   required);
         else
-          $display("reset_x: ERROR at %0.3f ns (%s): %s is %b, %s required", $realtime, phase, name_of(index),
-                   value, required);
+          $display("reset_x: ERROR at %0.3f ns (%s): %s is %h, %s required", $realtime, phase, label, value,
+                   required);
       end
     end
   endtask
@@ -172,6 +182,19 @@ module wcp_reset_x_tb;
 
   task automatic set_mode(input int index, input int value);
     mode[index] = value;
+  endtask
+
+  // apb_prdata on the edge that completes a read
+  // a refused read returns 0, and KDATA is left unjudged because the kernel SRAM has no reset
+  int record_reads = 0;
+
+  task automatic judge_read(input logic [11:0] address);
+    if (apb_pslverr === 1'b1) mode[PRDATA] = LOW;
+    else if (address == 12'h02C) mode[PRDATA] = FREE;
+    else mode[PRDATA] = KNOWN;
+    read_address = address;
+    judge(PRDATA, apb_prdata, 32);
+    if (mode[PRDATA] == KNOWN && address >= 12'h018 && address <= 12'h024) record_reads++;
   endtask
 
   // stimulus
@@ -212,6 +235,7 @@ module wcp_reset_x_tb;
       @(posedge apb_clk);
       if (apb_pready === 1'b1 || ++waits == 200) break;
     end
+    if (!write && apb_pready === 1'b1) judge_read(address);
     refused = apb_pslverr;
     #2.0;
     apb_psel = 1'b0;
@@ -222,10 +246,23 @@ module wcp_reset_x_tb;
     end
   endtask
 
-  // ID, CTRL, STATUS, IRQ_STATUS, IRQ_ENABLE, KADDR and KDATA; the kernel SRAM is still unknown, so the KDATA read returns X data
+  // one register of each kind that has a reset value, and KDATA from the unwritten kernel SRAM
   task automatic apb_traffic();
     apb_access(1'b1, 12'h010, 32'h3);
     apb_access(1'b0, 12'h000, '0);
+    apb_access(1'b0, 12'h018, '0);
+    apb_access(1'b0, 12'h01C, '0);
+    apb_access(1'b0, 12'h020, '0);
+    apb_access(1'b0, 12'h024, '0);
+    apb_access(1'b0, 12'h004, '0);
+    apb_access(1'b0, 12'h010, '0);
+    apb_access(1'b0, 12'h014, '0);
+    apb_access(1'b0, 12'h028, '0);
+    apb_access(1'b0, 12'h040, '0);
+    apb_access(1'b0, 12'h080, '0);
+    apb_access(1'b0, 12'h0C0, '0);
+    apb_access(1'b0, 12'h100, '0);
+    apb_access(1'b0, 12'h200, '0);
     apb_access(1'b1, 12'h004, 32'h1);
     apb_access(1'b0, 12'h008, '0);
     apb_access(1'b1, 12'h004, 32'h2);
@@ -350,6 +387,10 @@ module wcp_reset_x_tb;
     for (int index = 0; index < OUTPUTS; index++)
       $display("reset_x: %-14s %-9s %8d %8d %10d %7d %7d", name_of(index), clock_of(index), samples_low[index],
                samples_known[index], samples_free[index], unknown[index], high[index]);
+    if (record_reads != 16) begin
+      errors++;
+      $display("reset_x: ERROR: %0d of 16 reads of HARD, PASSES, CHOICE0 and CHOICE1 were judged", record_reads);
+    end
     $display("reset_x: %0d errors at %0.1f ns", errors, $realtime);
     $display("RESET X %s", errors == 0 ? "PASS" : "FAIL");
     $finish;

@@ -208,6 +208,7 @@ module wcp_tb;
   // after one, so back-to-back transfers need no idle cycle
 
   real apb_free_at = -1.0;
+  real apb_setup_at = 0.0;
   bit apb_dropped = 1'b0;
   bit read_fill_on = 1'b0;
   logic [31:0] read_fill = '0;
@@ -222,6 +223,7 @@ module wcp_tb;
     apb_dropped = 1'b0;
     read_data = '0;
     refused = 1'b0;
+    apb_setup_at = $realtime;
     apb_psel = 1'b1;
     apb_penable = 1'b0;
     apb_pwrite = write;
@@ -322,6 +324,7 @@ module wcp_tb;
   bit [511:0] extra_triggers = '0;
   bit [511:0] gap_beats = '0;
   int beat_driven = -1;
+  real record_start_at = 0.0;
   int records_sent = 0;
   longint capture_end_cycle = 0;
   longint core_cycles = 0;
@@ -372,6 +375,7 @@ module wcp_tb;
       cap_trig = cap_trig | extra_triggers[beat];
       cap_valid = 1'b1;
       beat_driven = beat;
+      if (beat == 0) record_start_at = $realtime;
       if (beat == stop_at) begin
         cap_rst_n = 1'b0;
         record_sending = 1'b0;
@@ -658,6 +662,16 @@ module wcp_tb;
     report_error("APB still refused 8 transfers after core_rst_n rose");
   endtask
 
+  task automatic check_record_clear();
+    logic [11:0] address [0:3] = '{ADDRESS_HARD, ADDRESS_PASSES, ADDRESS_CHOICE0, ADDRESS_CHOICE1};
+    string name [0:3] = '{"HARD", "PASSES", "CHOICE0", "CHOICE1"};
+    logic [31:0] value;
+    foreach (address[i]) begin
+      apb_read(address[i], value);
+      if (value !== 0) report_error($sformatf("%s reads 0x%08h after reset, expected 0", name[i], value));
+    end
+  endtask
+
   task automatic check_reset_values();
     apb_check(ADDRESS_CTRL, 0);
     apb_check(ADDRESS_STATUS, 0);
@@ -665,6 +679,7 @@ module wcp_tb;
     apb_check(ADDRESS_IRQ_ENABLE, 0);
     apb_check(ADDRESS_MISSED, 0);
     apb_check(ADDRESS_KADDR, 0);
+    check_record_clear();
     check_flags_clear();
     apb_check(ADDRESS_ATT, 64);
     apb_check(ADDRESS_ATT + 4, 640);
@@ -758,11 +773,17 @@ module wcp_tb;
     configure(1'b1);
     apb_write(ADDRESS_CTRL, AUTO_REARM | ARM);
     settle_cap(8);
+
+    // beat 1 carries a second trigger, which counts as missed
+    // with cap_clk at 0.8 ns it reaches the core in the cycle after the trigger beat, while control does not yet hold
+    // the record, so only the capture unit's own state can count it
+    extra_triggers[1] = 1'b1;
     for (int index = 0; index < record_count; index++) begin
       run_record(index, 1'b1, 20000);
       settle_cap(8);
     end
-    apb_check(ADDRESS_MISSED, 0);
+    extra_triggers = '0;
+    apb_check(ADDRESS_MISSED, record_count);
   endtask
 
   task automatic test_backpressure();
@@ -800,35 +821,89 @@ module wcp_tb;
     apb_check(ADDRESS_MISSED, 0);
   endtask
 
-  task automatic disarm_meets_trigger(input int lead, input int shift, output bit taken);
+  // a CTRL write to an armed block against the trigger beat of a record, driven wanted ns after the write's setup phase
+  // the two clocks slip by 0.4 ns in each apb_clk cycle, so the write waits for the cycle that puts a falling cap_clk
+  // edge nearest to the wanted offset
+  task automatic request_meets_trigger(input logic [31:0] request, input real wanted, output bit taken);
+    real setup = 0.0;
+    real beat = 0.0;
+    real best = 1.0e9;
+    real offset;
+    string outcome;
     logic [31:0] state;
+    logic [31:0] missed;
     apb_write(ADDRESS_CTRL, ARM);
+    apb_check(ADDRESS_STATUS, 1);
     settle_cap(8);
+    for (int cycle = 2; cycle < 10; cycle++) begin
+      real start = APB_ORIGIN + apb_period * ($floor(($realtime - APB_ORIGIN) / apb_period) + cycle) + 0.2 * apb_period;
+      real falling = CAP_ORIGIN + cap_period * ($floor((start + wanted - CAP_ORIGIN) / cap_period) + 0.5);
+      real distance = falling - start - wanted;
+      if (distance < 0.0) distance = -distance;
+      if (distance < best) begin
+        best = distance;
+        setup = start;
+        beat = falling;
+      end
+    end
+
     expect_index = 0;
     expect_mode = 1;
     fork
       begin
-        repeat (shift + 1) @(posedge apb_clk);
-        #2;
-        apb_write(ADDRESS_CTRL, DISARM);
+        #(setup - $realtime);
+        apb_write(ADDRESS_CTRL, request);
       end
       begin
-        settle_cap(lead);
+        #(beat - 0.75 * cap_period - $realtime);
         send_record(0, 1'b0, -1);
       end
     join
+    offset = record_start_at - apb_setup_at;
+    if (offset < beat - setup - 0.01 || offset > beat - setup + 0.01)
+      report_error($sformatf("trigger beat %0.3f ns after the setup phase of CTRL 0x%0h, planned %0.3f ns", offset,
+                             request, beat - setup));
+
     settle_cap(12);
     apb_read(ADDRESS_STATUS, state);
     taken = state == 7;
     if (taken) begin
       wait_records(records_done + 1, 20000);
       check_status(0);
+      apb_check(ADDRESS_STATUS, 0);
+      apb_check(ADDRESS_IRQ_STATUS, DONE);
+      apb_write(ADDRESS_IRQ_STATUS, DONE);
     end else begin
-      if (state != 0) report_error($sformatf("STATUS 0x%0h after DISARM met a trigger", state));
+      if (state != 0) report_error($sformatf("STATUS 0x%0h after CTRL 0x%0h met a trigger", state, request));
       expect_mode = 0;
+      apb_check(ADDRESS_IRQ_STATUS, 0);
     end
-    $display("trigger after %0d cap_clk cycles, DISARM after %0d apb_clk edges: %s", lead, shift + 1,
-             taken ? "record taken" : "disarmed");
+    outcome = taken ? "record taken" : "disarmed";
+    apb_read(ADDRESS_MISSED, missed);
+    if (missed !== 0) begin
+      report_error($sformatf("MISSED reads %0d after CTRL 0x%0h met a trigger %0.2f ns after its setup phase (%s)",
+                             missed, request, offset, outcome));
+      apb_write(ADDRESS_MISSED, 0);
+    end
+    $display("CTRL 0x%0h, trigger %0.2f ns after the setup phase: %s, MISSED %0d", request, offset, outcome, missed);
+  endtask
+
+  // both requests that disarm, swept in 0.4 ns steps of the trigger beat across the point where the outcome changes
+  task automatic sweep_requests(input real first, input real last);
+    logic [31:0] requests [0:1] = '{DISARM, ARM | DISARM};
+    foreach (requests[r]) begin
+      int records = 0;
+      int steps = 0;
+      for (real wanted = first; wanted < last + 0.2; wanted += 0.4) begin
+        bit taken;
+        request_meets_trigger(requests[r], wanted, taken);
+        records += taken;
+        steps++;
+      end
+      if (records == 0 || records == steps)
+        report_error($sformatf("CTRL 0x%0h: %0d records in %0d steps, the outcome never changed", requests[r], records,
+                               steps));
+    end
   endtask
 
   task automatic test_control();
@@ -836,8 +911,6 @@ module wcp_tb;
                                      12'h1FC, 12'h400, 12'h7F0, 12'hFFC};
     logic [31:0] data;
     int centre;
-    int lead;
-    bit taken = 1'b0;
     watchdog_us = 800.0;
     load_case("passes43");
     centre = (taps - 1) / 2;
@@ -851,6 +924,7 @@ module wcp_tb;
     apb_check(ADDRESS_IRQ_ENABLE, 0);
     apb_check(ADDRESS_MISSED, 0);
     apb_check(ADDRESS_KADDR, 0);
+    check_record_clear();
     check_flags_clear();
     apb_check(ADDRESS_ATT, 64);
     apb_check(ADDRESS_ATT + 4, 640);
@@ -1016,15 +1090,9 @@ module wcp_tb;
     apb_check(ADDRESS_MISSED, 0);
 
     // DISARM against a trigger
-    // past the first record taken, each apb_clk cycle of delay against six cap_clk cycles moves the trigger 0.4 ns earlier
     load_case("workload");
     apb_write(ADDRESS_CTRL, 0);
-    for (lead = 40; lead > 0 && !taken; lead--) disarm_meets_trigger(lead, 0, taken);
-    if (!taken) report_error("no trigger was taken ahead of DISARM");
-    for (int shift = 1; shift < 4; shift++) begin
-      disarm_meets_trigger(lead + 6 * shift, shift, taken);
-      disarm_meets_trigger(lead + 6 * shift + 1, shift, taken);
-    end
+    sweep_requests(10.0, 18.0);
     apb_check(ADDRESS_MISSED, 0);
   endtask
 
@@ -1032,6 +1100,21 @@ module wcp_tb;
     logic [31:0] data;
     bit refused;
     watchdog_us = 300.0;
+
+    // core reset after a record
+    // extreme record 1 leaves HARD, PASSES, CHOICE0 and CHOICE1 all non-zero
+    load_case("extreme");
+    configure(1'b1);
+    apb_write(ADDRESS_CTRL, ARM);
+    settle_cap(8);
+    run_record(1, 1'b1, 20000);
+    apb_check(ADDRESS_IRQ_STATUS, DONE);
+    @(posedge apb_clk);
+    #5;
+    core_reset_pulse(CORE_RESET_NS, 0);
+    first_access_after_core_reset();
+    check_reset_values();
+
     load_case("workload");
     configure(1'b1);
     apb_write(ADDRESS_IRQ_ENABLE, DONE);
@@ -1071,7 +1154,7 @@ module wcp_tb;
     apb_check(ADDRESS_IRQ_ENABLE, DONE);
     apb_check(ADDRESS_ATT, config_words[0][31:0]);
     apb_check(ADDRESS_STATUS, 7);
-    wait_records(2, 20000);
+    wait_records(records_done + 1, 20000);
     check_status(1);
 
     // core reset in each phase
@@ -1303,6 +1386,7 @@ module wcp_tb;
     if (state !== 0) report_error($sformatf("STATUS 0x%0h after core_rst_n at %0.2f ns", state, offset));
     apb_check(ADDRESS_IRQ_STATUS, 0);
     apb_check(ADDRESS_MISSED, 0);
+    check_record_clear();
     check_flags_clear();
   endtask
 
