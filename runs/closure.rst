@@ -374,3 +374,111 @@ The renewed ``runs/signoff.csv`` equals the committed one, which ``full_r11e`` h
 The own checks of the same make run, on its final database with extracted parasitics: ``block_reports`` hold PASS (+35.1, +18.4 and +7.0 ps at SS, TT and FF in each mode, ``scan_en`` timed), clocks FAIL on the four pending items (core_clk insertion 359.5 and skew 85.8 ps, scan_clk 413.7 and 97.7 ps, at SS), cells PASS; ``scan_shift`` PASS in 441 s (16 chains, 2,656 pattern bits each, ``scan_out`` low in all 32 samples with ``scan_mode`` low); ``reset_x`` PASS, and its self-test flagged ``m_axis_tvalid`` in 183 samples; ``check_floorplan --stage final`` 12 passed, 0 failed. The make target exited with status 2 on the clock report's misses, 6 h 1 min after it started, with 48.9 GB peak resident for the chain.
 
 The final database has the same size as ``full_r11e``'s (223,880,793 bytes). The generated ``doc/reports.rst`` differs from ``full_r11e``'s only in its header, the excerpts (``excerpts_full_r12.rst``, ``make excerpts``) only in their run name and commit, and the layout picture ``layout_full_r12.png`` (``make layout-picture``) equals ``layout_full_r11e.png`` byte for byte.
+
+Run full_r13: the record-register resets, the missed-trigger count and the shift constraints
+============================================================================================
+
+Commit d456871 changes the RTL and the shift constraints of the layout of release 1.1, so the block was laid out again from an empty build folder. Run ``full_r13`` is that layout: ``make gds views`` at ``FLOW_THREADS=10`` in a fresh clone at d456871 under /var/cache, with the sign-off lock beside the clone, then the sign-off command and the own checks at commit 1ef5382, which adds only the bench, the reset X check and documents.
+
+Causes and fixes
+----------------
+
+- ``HARD``, ``PASSES``, ``CHOICE0`` and ``CHOICE1`` are loaded by the stitch selector on stages 1 and 3 of its start pulse and had no reset, so a read after a core reset gave the last record's values, and after power-up an unknown value. The three registers now take the selector's synchronous reset, whose clock gate is open while the core reset is asserted.
+- The capture unit counted a trigger as missed while ``capture_enable`` was high and ``wait_trigger`` low. Control holds ``capture_enable`` one cycle past a ``DISARM``, so a trigger that met a ``DISARM`` was dropped and counted. A trigger is now counted only while the unit captures or while control holds the record (``record_active``).
+- ``wcp_shift.sdc`` held ``scan_en`` at 1 by case analysis. OpenSTA passes no clock edge through a clock gate whose SE is held at 1, so any timing of the delivered file left the registers behind the gates, their scan links and the ``scan_en`` net untimed, while the flow's own scripts lifted the case themselves. ``scan_en`` is now a shift input with the other inputs' budget and no case. The scripts no longer lift it. The shift repair before global route leaves ``scan_en`` out in its own session, since its buffer tree is built at global route, and the ECO stage repairs it on the routed wires.
+
+Checks that fail before the fix
+-------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - check
+     - before (d456871^ or the previous shift SDC)
+     - after
+   * - bench, ``+test=control``, ``DISARM`` sweep
+     - FAIL, ``MISSED`` reads 1 after ``CTRL`` 0x2 met a trigger 14.17 ns after its setup phase
+     - PASS
+   * - bench, ``+test=reset_core`` and ``+test=reset_sweep``
+     - FAIL, ``HARD`` 0x9 and ``PASSES`` 0x16 after a core reset
+     - PASS
+   * - ``make reset-x``
+     - FAIL, ``apb_prdata`` unknown on all 16 reads of the four registers
+     - PASS
+   * - ``make constraints``, shift, on the placed database of ``full_r13``
+     - FAIL, 29,934 unconstrained endpoints (SI pins behind the clock gates)
+     - PASS, 0 findings
+   * - timed endpoints in shift, ``flow/count_endpoints.tcl`` on the final database of ``full_r13`` (SS, estimated wires)
+     - 6,695 of 44,529
+     - 45,386 of 66,718
+
+The bench and reset X rows are from the RTL before d456871 in a clone with the new bench files. The same count gives 44,308 timed endpoints in func.
+
+Flow
+----
+
+The chain took 2 h 18 min on this machine with nothing large beside it: synthesis 4 min (119,096 cells), floorplan and grid 5 min, global placement 22 min, detailed placement, scan stitching and the tree 4 min, repair 13 min, shift repair 2 min, global route 12 min (no overflow, core_clk setup -0.7 ps estimated on 2 endpoints), detailed routing 1 h 5 min and the ECO, finish, GDS and views 18 min. Detailed routing ended with 0 violations after 48 passes (34,931, 6,437, 5,081, 203, 23, 15, then 4 or fewer), 0 antenna violations and a router peak of 43.7 GB. The ECO's edit session read -33.7 ps of shift hold on 48 endpoints with ``scan_en`` timed, added 1 hold buffer and changed 2 nets. Its router session routed them with 0 violations and read +32.0, +17.6 and +5.2 ps at SS, TT and FF. The finish stage reads core_clk setup +18.7 ps at SS extracted, cap_clk +368.9 and apb_clk +3,841.0 ps.
+
+The die and the LEF are unchanged. The Liberty views differ from release 1.1's in their figures and are committed from this run.
+
+The tree stage printed ``core_clock has 15281 gated registers and 0 free subtrees, so nothing is padded``. On ``full_r10`` to ``full_r12`` it found a subtree of 2,714 free registers at the core_clk root and padded it. Here the free registers share their first-level subtrees with gated ones, so their padding did not apply, and the earliest core_clk sink is a free register of the output buffer (245.2 ps at SS). core_clk skew at SS rose from 85.8 to 103.0 ps. Clock work is outside this change, and the row in ``signoff/pending`` gives the new figures.
+
+Sign-off and own checks
+-----------------------
+
+``signoff run signoff/wcp.toml -j 11 --record`` at 1ef5382 took 34 minutes:
+
+.. code-block:: text
+
+   PASS  lock (2 of 2), rebuilt (4 of 4), size, structure, placement, design, grid, bench, lvs (7 of 7),
+         electrical (13 of 13), parasitics, slack (42 of 42), corners, coverage, equiv, power, macros,
+         exceptions (3 of 3), constrained, clocks (16 of 16), sdc, ir, rtl, routing (6 of 6), drc (3 of 3),
+         gatesim, mutants, goals
+   FAIL  crossings    8 of 9 items passed
+         fail unlisted/shift: 14 crossings with no [[crossing]] entry: apb_presetn (asynchronous) to
+         u_apb_reset_sync.release_stage[1] (scan_clk), cap_rst_n (asynchronous) to ...
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   figures: ... cell_area_um2=19517 power_mw=75.56 setup_slack_ns=0.018683 hold_slack_ns=0.005316
+         timed_endpoints=89694 exceptions=20 excepted_endpoints=21919 ...
+   SIGNOFF FAIL wcp (not signed off): 28 passed; failed: crossings
+
+With ``scan_en`` held at 1, the crossing check of the shift mode found no path from the reset ports. With ``scan_en`` free it finds each reset port reaching the asynchronous stages of its synchronizers, which ``scan_clk`` clocks in shift. That is the reset scheme already listed for func, so the entry now names both modes, with the reason. ``signoff run --only crossings`` then passed 9 of 9.
+
+Against release 1.1's record, timed endpoints rose from 67,373 to 89,694 (both modes), the exceptions fell from 21 to 20 (the case on ``scan_en``), setup slack went from +23.3 to +18.7 ps and hold slack at FF from +7.0 to +5.3 ps. The sign-off clock slew is 56.8 ps at TT over the register clock pins, against the limit of 60 ps.
+
+The own checks on the same database: ``block_reports`` hold PASS (+32.0, +18.5 and +5.3 ps at SS, TT and FF in each mode, 44,259 endpoints in func and 45,372 in shift), clocks FAIL on the four pending items, cells PASS (SLVT 1.52%, utilization 53.67%); ``scan_shift`` PASS in 252 s (16 chains of 1,322 and 1,323 flops, 2,662 pattern bits each, ``scan_out`` low in all 32 samples with ``scan_mode`` low); ``reset_x`` PASS, and its two self-tests flagged ``m_axis_tvalid`` in 183 samples and ``apb_prdata`` in 4; ``check_floorplan --stage final`` 12 passed, 0 failed. Hold buffers are 7,390 cells and 754.14 um2, 3.86% of the standard-cell area.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure (SS, extracted unless named)
+     - ``full_r12`` (release 1.1's layout)
+     - ``full_r13``
+   * - core_clk setup
+     - +23.3 ps
+     - +18.7 ps
+   * - hold at FF, sign-off
+     - +7.0 ps
+     - +5.3 ps
+   * - core_clk insertion and skew
+     - 359.5 and 85.8 ps
+     - 357.2 and 103.0 ps
+   * - scan_clk insertion and skew
+     - 413.7 and 97.7 ps
+     - 397.9 and 103.0 ps
+   * - cap_clk insertion and skew
+     - 240.3 and 45.8 ps
+     - 215.2 and 27.6 ps
+   * - standard cells, area
+     - 125,001, 19,439.8 um2
+     - 125,642, 19,517.0 um2
+   * - hold buffers
+     - 7,046 cells, 3.70%
+     - 7,390 cells, 3.86%
+   * - power, IR drop
+     - 75.6 mW, 1.77%
+     - 75.6 mW, 1.77%
+
+The excerpts are in ``excerpts_full_r13.rst`` (``make excerpts``), the layout picture is ``layout_full_r13.png`` (``make layout-picture``), and ``doc/reports.rst``, the area account of the specification and the clock and chain tables of the integration notes are generated from this run.

@@ -82,8 +82,8 @@ reason = "Gray-coded pointers of the capture FIFO, the capture enable level, the
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "cap_rst_n", "apb_presetn"]
-modes = ["func"]
-reason = "each raw reset reaches only the asynchronous stages of its reset synchronizers, one in each domain that it resets"
+modes = ["func", "shift"]
+reason = "each raw reset reaches only the asynchronous stages of its reset synchronizers, one in each domain that it resets. In shift the same stages are clocked by scan_clk through the clock muxes; they are not on a chain, and no scan flop has an asynchronous reset"
 
 [[crossing]]
 scheme = "qualified"
