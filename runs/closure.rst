@@ -482,3 +482,19 @@ The own checks on the same database: ``block_reports`` hold PASS (+32.0, +18.5 a
      - 75.6 mW, 1.77%
 
 The excerpts are in ``excerpts_full_r13.rst`` (``make excerpts``), the layout picture is ``layout_full_r13.png`` (``make layout-picture``), and ``doc/reports.rst``, the area account of the specification and the clock and chain tables of the integration notes are generated from this run.
+
+Release run on full_r13
+-----------------------
+
+``signoff run signoff/wcp.toml --release -j 11 --out build/signoff/release`` ran at commit 15afb11 with a clean tree, on the layout and views of ``full_r13`` in its build folder, with the sign-off lock beside the clone. It took 38 minutes, beside the README's test command in a clone of its own:
+
+.. code-block:: text
+
+   PASS  lock (2 of 2), rebuilt (4 of 4), size, placement, structure, design, grid, bench, crossings (9 of 9),
+         lvs (7 of 7), parasitics, electrical (13 of 13), corners, slack (42 of 42), coverage, equiv, power,
+         exceptions (3 of 3), constrained, clocks (16 of 16), sdc, macros, ir, routing (6 of 6), rtl (6 of 6),
+         drc (3 of 3), mutants, gatesim, goals, record (17 of 17)
+   figures: ... cell_area_um2=19517 power_mw=75.56 setup_slack_ns=0.018683 hold_slack_ns=0.005316 timed_endpoints=89694 ...
+   SIGNOFF PASS wcp: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Commit 15afb11 is release 1.2. The drc check ran its deck on 116 of the die's 580 windows.

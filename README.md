@@ -6,7 +6,7 @@ Wiarton-WCP is the waveform capture and deconvolution processor of a laser pulse
 
 Routed block of run `full_r13`, drawn by `make layout-picture` (`flow/picture.py`) from its `final.def`: the nine SRAMs in dark grey with their soft pin channels in beige, cells coloured by unit (capture blue, correction green, forward transform orange, kernel multiply red, inverse transform purple, stitch teal, control olive), cells whose synthesized names carry no unit in grey, and the pins in red on the west, south and north edges. Taps, fill and decap are left out.
 
-The layout of run `full_r13` carries the RTL and constraints of commit d456871: `HARD`, `PASSES`, `CHOICE0` and `CHOICE1` reset to 0, a trigger counts in `MISSED` only while a record is under way, and the shift constraints time `scan_en` as a shift input. Release 1.1 (commit 865ddf2) stays the signed-off release until `signoff run --release` passes on this layout.
+The layout of run `full_r13` carries the RTL and constraints of commit d456871: `HARD`, `PASSES`, `CHOICE0` and `CHOICE1` reset to 0, a trigger counts in `MISSED` only while a record is under way, and the shift constraints time `scan_en` as a shift input. The block is **signed off** on this layout as release 1.2 (commit 15afb11): `signoff run signoff/wcp.toml --release` ran in full on run `full_r13` (38 min at `-j 11`, with the lock compared) and ended in **SIGNOFF PASS**: 30 checks passed, record 17 of 17, and frozen, antenna, levels and faults had nothing to judge. No `wcp:` row stands in `signoff/pending`.
 - Run `full_r13` is `make gds views` from an empty build folder in a fresh clone at d456871, at `FLOW_THREADS=10` (2 h 18 min), then `signoff run signoff/wcp.toml --record` at 1ef5382 (34 min at `-j 11`, lock compared). That run passed 28 checks and failed crossings on 14 unlisted crossings in shift: the reset ports into their synchronizers, which shift now times with `scan_en` free. The reset entry of `signoff/wcp.toml` now names both modes, and `signoff run --only crossings` then passed 9 of 9.
 - **The own checks of `full_r13`:** hold passes at SS, TT and FF in both modes with `scan_en` timed. Scan-sim, reset-x and floorplan-final pass. Clock insertion and skew at SS miss, as listed under open items, so the own clock report fails.
 
@@ -85,6 +85,7 @@ Each flow stage saves a database and is rebuilt only when the content of its inp
 
 ## Releases
 
+- **Release 1.2** is commit 15afb11. `signoff run signoff/wcp.toml --release` passed on its layout, run `full_r13`, with the lock compared and `runs/signoff.csv` as recorded from that layout (record 17 of 17). Its views are those in `views/`. The open items above stand in this release: the own clock insertion and skew targets. The run is recorded in `runs/closure.rst`.
 - **Release 1.1** is commit 865ddf2. `signoff run signoff/wcp.toml --release` passed on its layout, run `full_r11e`, with the lock compared and `runs/signoff.csv` as recorded from that layout (record 17 of 17). Its views are those of `views/` at that commit. In this release the four record registers have no reset, a trigger that meets a `DISARM` counts in `MISSED`, and the delivered shift constraints hold `scan_en` at 1, which leaves the registers behind the clock gates untimed by any STA that reads them. Its own clock figures at SS were core_clk 359.5 and 85.8 ps, scan_clk 413.7 and 97.7 ps. The run is recorded in `runs/closure.rst`.
 - **Release 1.0** is commit 98183c7, signed off the same way on run `full_r10f`. `make signoff` from an empty build folder in a fresh clone of that commit (run `full_r11`) reproduced its figures, and its record check matched all 17 items. In that release, shift hold with `scan_en` timed and the ECO stage's router were still open as well.
 
