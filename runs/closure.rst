@@ -498,3 +498,5 @@ Release run on full_r13
    SIGNOFF PASS wcp: 30 passed; not applicable: frozen, antenna, levels, faults
 
 Commit 15afb11 is release 1.2. The drc check ran its deck on 116 of the die's 580 windows.
+
+The README's test command, ``.ci/run`` with an empty HOME at ``FLOW_THREADS=4 SIGNOFF_CORES=3``, passed at 15afb11 in a clone of its own in 49 minutes, beside the release run. Its constraint check read both modes' SDC as delivered with 0 findings, and its early sign-off run left open only the early row of ``signoff/pending``.
