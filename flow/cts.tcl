@@ -223,30 +223,25 @@ foreach root $functional_roots {
 estimate_parasitics -placement
 
 # free-register subtrees
-# the tree builder gives the clock gates and the registers that no gate drives separate subtrees under each root and
-# balances them as sinks of the same level, so the gated registers come one gate delay later: 39 ps at SS on run
-# full_r9 (means 297.4 and 258.6 ps, extracted). A subtree that reaches no gate is padded at its top with the
-# tree's buffers until its registers' mean arrival meets the gated registers' mean.
+# the tree builder gives the clock gates and the registers that no gate drives separate subtrees and balances them as
+# sinks of the same level, so the gated registers come one gate delay later: 39 ps at SS on run full_r9 (means 297.4
+# and 258.6 ps, extracted). Where the free registers sit depends on the placement: alone under a first-level buffer,
+# or deeper, below buffers that also reach gates. Each root's tree is searched down to the highest subtrees that reach
+# no gate; free registers that share a net with gated subtrees are first moved behind a buffer of their own. Each such
+# subtree is padded at its top with the tree's buffers until its registers' mean arrival meets the gated mean.
+proc is_dummy_load {inst} {
+    # the tree builder's dummy loads balance a leaf's capacitance and clock nothing
+    return [string match *INV* [[$inst getMaster] getName]]
+}
+# the register clock pins below a tree load, as a list of free and of gated ones; macros are left out of the means,
+# since a macro's write clock has no arrival of its own in this count
 proc subtree_sinks {iterm} {
     set inst [$iterm getInst]
     set master [[$inst getMaster] getName]
-    if {[string match ICG* $master]} {
-        set gated {}
-        set net [[$inst findITerm GCLK] getNet]
-        if {$net eq "NULL"} {
-            return [list {} {}]
-        }
-        foreach load [$net getITerms] {
-            if {![$load isOutputSignal]} {
-                lappend gated "[[$load getInst] getName]/[[$load getMTerm] getName]"
-            }
-        }
-        return [list {} $gated]
-    }
-    if {[string match BUF* $master]} {
+    if {[string match ICG* $master] || [string match BUF* $master]} {
+        set net [[$inst findITerm [expr {[string match ICG* $master] ? "GCLK" : "Y"}]] getNet]
         set free {}
         set gated {}
-        set net [[$inst findITerm Y] getNet]
         if {$net eq "NULL"} {
             return [list {} {}]
         }
@@ -256,15 +251,25 @@ proc subtree_sinks {iterm} {
             lappend free {*}$more_free
             lappend gated {*}$more_gated
         }
+        if {[string match ICG* $master]} {
+            return [list {} [concat $free $gated]]
+        }
         return [list $free $gated]
     }
-    return [list [list "[$inst getName]/[[$iterm getMTerm] getName]"] {}]
+    if {[is_dummy_load $inst] || [[$inst getMaster] isBlock]} {
+        return [list {} {}]
+    }
+    return [list [list [pin_key "[$inst getName]/[[$iterm getMTerm] getName]"]] {}]
+}
+# odb names keep the netlist's escapes and the timer's names drop them, so both are compared without backslashes
+proc pin_key {name} {
+    return [string map {\\ ""} $name]
 }
 proc arrivals {} {
     set found {}
     dict for {clock pins} [::clock_arrival::latencies] {
         dict for {pin corners} $pins {
-            dict set found [get_full_name $pin] [expr {1e12 * [lindex [dict values $corners] 0]}]
+            dict set found [pin_key [get_full_name $pin]] [expr {1e12 * [lindex [dict values $corners] 0]}]
         }
     }
     return $found
@@ -278,30 +283,87 @@ proc mean_of {names arrival} {
             incr count
         }
     }
-    if {$count == 0} {
-        error "cts: none of [llength $names] sinks has a clock arrival"
+    if {$count < [llength $names]} {
+        error "cts: [expr {[llength $names] - $count}] of [llength $names] sinks have no clock arrival"
     }
     return [expr {$sum / $count}]
+}
+# the tops of the free subtrees under a net that reaches gates, as pairs of a load pin and its free sinks; registers
+# on such a net get a buffer of their own first, named after the net
+proc free_tops_under {net} {
+    upvar #0 block block free_master free_master
+    set tops {}
+    set loose {}
+    foreach load [$net getITerms] {
+        if {[$load isOutputSignal]} continue
+        set inst [$load getInst]
+        set master [[$inst getMaster] getName]
+        lassign [subtree_sinks $load] free gated
+        if {![llength $free]} continue
+        if {![llength $gated]} {
+            if {[string match BUF* $master]} {
+                lappend tops [list $load $free]
+            } else {
+                lappend loose $load
+            }
+            continue
+        }
+        lappend tops {*}[free_tops_under [[$inst findITerm Y] getNet]]
+    }
+    if {[llength $loose]} {
+        set name "clkfree_split_[$net getName]"
+        set buffer [odb::dbInst_create $block $free_master $name]
+        set output [odb::dbNet_create $block "${name}_net"]
+        $output setSigType CLOCK
+        set xs {}
+        set ys {}
+        set free {}
+        foreach load $loose {
+            lassign [centre [[$load getInst] getBBox]] x y
+            lappend xs $x
+            lappend ys $y
+            lappend free [pin_key "[[$load getInst] getName]/[[$load getMTerm] getName]"]
+            $load disconnect
+            $load connect $output
+        }
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $output
+        $buffer setLocation [expr {round(([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0)}] \
+            [expr {round(([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0)}]
+        $buffer setPlacementStatus PLACED
+        puts "cts: [llength $loose] free registers on [$net getName] moved behind $name"
+        lappend tops [list [$buffer findITerm A] $free]
+    }
+    return $tops
 }
 set free_master [$db findMaster $free_pad_buffer]
 foreach root $functional_roots {
     set net [$block findNet $root]
     set gated {}
-    set free_tops {}
+    set free {}
     foreach load [$net getITerms] {
         if {[$load isOutputSignal]} continue
-        lassign [subtree_sinks $load] free more_gated
+        lassign [subtree_sinks $load] more_free more_gated
         lappend gated {*}$more_gated
-        if {[llength $free] && ![llength $more_gated]} {
-            lappend free_tops [list $load $free]
-        }
+        lappend free {*}$more_free
     }
-    if {![llength $gated] || ![llength $free_tops]} {
-        puts "cts: $root has [llength $gated] gated registers and [llength $free_tops] free subtrees, so nothing is padded"
+    if {![llength $gated] || ![llength $free]} {
+        puts "cts: $root has [llength $gated] gated and [llength $free] free registers, so nothing is padded"
         continue
     }
+    set free_tops [free_tops_under $net]
+    set covered 0
+    foreach top $free_tops {
+        incr covered [llength [lindex $top 1]]
+    }
+    if {$covered != [llength $free]} {
+        error "cts: $root has [llength $free] free registers, and its free subtrees hold $covered"
+    }
+    estimate_parasitics -placement
     set arrival [arrivals]
     set target [mean_of $gated $arrival]
+    puts [format "cts: %s has %d gated registers (mean %.1f ps) and %d free ones in %d subtrees" \
+        $root [llength $gated] $target [llength $free] [llength $free_tops]]
     foreach top $free_tops {
         lassign $top load free
         set mean [mean_of $free $arrival]
@@ -312,7 +374,7 @@ foreach root $functional_roots {
             set add [expr {max(1, int(($target - $mean) / $step_ps * 0.8))}]
             for {set pad 0} {$pad < $add} {incr pad} {
                 incr count
-                set buffer [insert_before_load $load $free_master "clkfree_${root}_$count"]
+                set buffer [insert_before_load $load $free_master "clkfree_${root}_[[$load getInst] getName]_$count"]
                 $buffer setLocation {*}[[$load getInst] getLocation]
                 $buffer setPlacementStatus PLACED
             }
@@ -389,15 +451,21 @@ set_propagated_clock [get_clocks scan_clk]
 estimate_parasitics -placement
 set means [scan_means]
 puts "cts: scan_clk mean arrival before padding [dict map {tree mean} $means {format %.1f $mean}]"
+# the target is the latest tree's mean before padding: a tree that a pad takes past it does not raise the target, so
+# the pads never lengthen the scan_clk insertion beyond the latest tree's own; each tree's pad delay is measured on
+# it with a single pad in the first round
 set pads {}
-set step_ps 10.0
+set target [tcl::mathfunc::max {*}[dict values $means]]
+set steps {}
 for {set round 0} {$round < $scan_pad_rounds} {incr round} {
-    set target [tcl::mathfunc::max {*}[dict values $means]]
     set added {}
     dict for {tree mean} $means {
         if {$mean >= $target - $scan_pad_tolerance_ps} continue
         set load [dict get $branch_loads $tree]
-        set count [expr {max(1, int(($target - $mean) / $step_ps * 0.8))}]
+        set count 1
+        if {[dict exists $steps $tree]} {
+            set count [expr {max(1, int(($target - $mean) / [dict get $steps $tree] * 0.8))}]
+        }
         for {set pad 0} {$pad < $count} {incr pad} {
             dict incr pads $tree
             set buffer [insert_before_load $load $branch_master "scan_pad_${tree}_[dict get $pads $tree]"]
@@ -410,9 +478,9 @@ for {set round 0} {$round < $scan_pad_rounds} {incr round} {
     estimate_parasitics -placement
     set previous $means
     set means [scan_means]
-    # the delay of one pad, from the tree that took the most
-    set most [lindex [lsort -stride 2 -index 1 -integer -decreasing $added] 0]
-    set step_ps [expr {max(2.0, ([dict get $means $most] - [dict get $previous $most]) / [dict get $added $most])}]
+    dict for {tree count} $added {
+        dict set steps $tree [expr {max(2.0, ([dict get $means $tree] - [dict get $previous $tree]) / $count)}]
+    }
 }
 puts "cts: scan_clk mean arrival after padding [dict map {tree mean} $means {format %.1f $mean}], pads $pads"
 set_case_analysis 0 [get_ports scan_mode]
