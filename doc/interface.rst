@@ -285,7 +285,7 @@ Each reset is asserted asynchronously and released inside the block in step with
      - 80 ns (8 ``apb_clk`` cycles)
      - returns the APB slave and both sides of the bridge to idle. An access in flight is dropped and takes effect either wholly or not at all (a write or ``KDATA`` access that has already reached the core can complete there). ``apb_irq`` is low until the first ``apb_clk`` cycles after the release show the interrupt level again. Core registers and the record are unchanged.
 
-An APB transfer that starts in the first ``apb_clk`` cycle after ``apb_presetn`` rises is served normally. After ``core_rst_n`` rises, a transfer whose setup phase falls in the first 3 ``apb_clk`` cycles, counting the cycle in which the reset rises, completes with ``apb_pslverr`` and no effect, one in the 4th may do so, and later ones are served. A beat in the first ``cap_clk`` cycle after ``cap_rst_n`` rises is accepted once the core domain has also left reset. The stream is ready for a new record as soon as the block is armed.
+An APB transfer that starts in the first ``apb_clk`` cycle after ``apb_presetn`` rises alone is served normally. After ``core_rst_n`` rises, a transfer whose setup phase falls in the first 3 ``apb_clk`` cycles, counting the cycle in which the reset rises, completes with ``apb_pslverr`` and no effect, one in the 4th may do so, and later ones are served. Where ``apb_presetn`` rises in the same ``apb_clk`` cycle as ``core_rst_n`` or in the one before, a transfer in those first 3 cycles may also be served, and where it rises in a later cycle, every transfer is served: the slave holds a transfer in wait states while its own reset synchronizer is in reset, and refuses it only if the ``apb_clk`` copy of ``core_rst_n`` is still in reset at the edge at which it answers. A beat in the first ``cap_clk`` cycle after ``cap_rst_n`` rises is accepted once the core domain has also left reset. The stream is ready for a new record as soon as the block is armed.
 
 Scan
 ====
