@@ -87,6 +87,10 @@ proc bisect {entries size} {
 }
 
 set gate_master [$db findMaster $clock_gate_master]
+# a macro's clone drives the largest clock pin load of any clone, and the delay-line macros behind ICGx4 clones were
+# the latest core_clk sinks (357.0 ps at SS on run full_r14, extracted, against 347.1 ps at the latest register); sized
+# up on that routed block, the gates of the three latest macros gave 351.1 ps as ICGx5 and 347.1 ps as ICGx6p67DC
+set macro_gate [$db findMaster $macro_gate_master]
 set gates {}
 foreach inst [$block getInsts] {
     if {[string match ICG* [[$inst getMaster] getName]]} {
@@ -106,17 +110,19 @@ foreach gate $gates {
         lappend registers [list $iterm {*}[centre [[$iterm getInst] getBBox]]]
     }
     set groups [bisect $registers $gate_cluster_size]
+    set masters [lrepeat [llength $groups] $gate_master]
     dict for {macro pins} $macro_pins {
         lappend groups [lmap pin $pins {list $pin {*}[centre [$pin getBBox]]}]
+        lappend masters $macro_gate
     }
 
-    $gate swapMaster $gate_master
     set index 0
-    foreach group $groups {
+    foreach group $groups master $masters {
         if {$index == 0} {
             set clone $gate
+            $gate swapMaster $master
         } else {
-            set clone [odb::dbInst_create $block $gate_master "[$gate getName]_clone_$index"]
+            set clone [odb::dbInst_create $block $master "[$gate getName]_clone_$index"]
             foreach pin {CLK ENA SE} {
                 [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
             }

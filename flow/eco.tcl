@@ -41,34 +41,6 @@ foreach corner $corners {
 # the scan_en buffer tree is built in the global-route stage, after the shift hold repair, so its last hold misses
 # at the scan enable pins are mended here
 global_route -start_incremental
-
-# macro clock gates
-# the clock gate clone of each macro drives the macro's clock pins, whose load is the largest on any clone, and the
-# delay-line macros behind these ICGx4 gates set the latest core_clk arrival: 357.0 ps at SS for the falling edge
-# at u_inverse.u_delay128 on run full_r14 before this stage (extracted), with 347.1 ps at the latest register.
-# Sized up on that database, the three latest gates gave 351.1 ps as ICGx5 and 347.1 ps (a register then latest)
-# as ICGx6p67DC, with setup and hold at the macro pins still over 170 ps; each macro's gate is therefore sized up
-# here, where the routed wires give the loads, before the hold repair sees the clocks
-set macro_gate_master [[ord::get_db] findMaster ICGx6p67DC_ASAP7_75t_SL]
-set resized {}
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL"} continue
-        foreach driver [$net getITerms] {
-            if {![$driver isOutputSignal]} continue
-            set gate [$driver getInst]
-            if {![string match ICG* [[$gate getMaster] getName]] || [dict exists $resized [$gate getName]]} continue
-            dict set resized [$gate getName] [[$gate getMaster] getName]
-            $gate swapMaster $macro_gate_master
-            puts "eco: clock gate [$gate getName] of [$inst getName] sized from [dict get $resized [$gate getName]] to [$macro_gate_master getName]"
-        }
-    }
-}
-if {[dict size $resized] == 0} {
-    error "eco: no macro has a clock gate to size"
-}
 # The margin is smaller than the earlier stages' 15 ps: those repair from estimates, and here only the few
 # redrawn nets move off the extracted figures, while every hold buffer added here is another net to route.
 # On run full_r10, 4,240 endpoints of the shift session lay under 15 ps and 20 under 0 ps.
@@ -76,10 +48,10 @@ set eco_hold_margin_ps 5
 unset_dont_use $hold_buffers
 repair_timing -hold -hold_margin $eco_hold_margin_ps -max_buffer_percent 2
 
-# only the new and the resized cells move in legalization
+# only the new cells move in legalization
 set status {}
 foreach inst [$block getInsts] {
-    if {[dict exists $before [$inst getName]] && ![dict exists $resized [$inst getName]]} {
+    if {[dict exists $before [$inst getName]]} {
         dict set status $inst [$inst getPlacementStatus]
         $inst setPlacementStatus LOCKED
     }
@@ -90,11 +62,11 @@ dict for {inst placement} $status {
 }
 check_placement -verbose
 
-# wires of every net whose pins changed, moved or took another master's shapes
+# wires of every net whose pins changed or moved
 set changed {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [$inst getLocation] && ![dict exists $resized $name]} continue
+    if {[dict exists $before $name] && [dict get $before $name] eq [$inst getLocation]} continue
     foreach iterm [$inst getITerms] {
         if {[$iterm getNet] ne "NULL"} {
             dict set changed [[$iterm getNet] getName] 1
@@ -114,7 +86,7 @@ foreach name [dict keys $changed] {
     odb::dbWire_destroy [$net getWire]
     incr rerouted
 }
-puts "eco: [expr {[llength [$block getInsts]] - [dict size $before]}] cells added, [dict size $resized] resized, [dict size $changed] nets changed, $rerouted wires removed"
+puts "eco: [expr {[llength [$block getInsts]] - [dict size $before]}] cells added, [dict size $changed] nets changed, $rerouted wires removed"
 global_route -end_incremental -congestion_report_file $out/eco_congestion.rpt
 
 # the router runs in a session of its own (flow/eco_route.tcl): in this one, with the timing data loaded beside it,

@@ -4,6 +4,7 @@ set scan_band_um 1.08
 # clock trees
 set functional_roots {core_clock cap_clock apb_clock}
 set clock_gate_master ICGx4_ASAP7_75t_SL
+set macro_gate_master ICGx6p67DC_ASAP7_75t_SL
 set gate_cluster_size 20
 # leaf clusters of 30 sinks within 50 um reached 62.4 ps of clock slew at TT on run full_r9 (routed, 16.8 ps of wire
 # delay on one cap_clk leaf), against the limit of 60
