@@ -57,7 +57,7 @@ The plan was reviewed before design work by working concrete cases through it. A
      - In shift, the three trees form one scan_clk domain whose skew was near 200 ps when each was balanced alone.
      - medium
      - The three trees are built to one insertion target and measured from scan_clk too.
-     - clock report of ``scripts/block_reports.py`` in shift at SS, TT and FF on the routed block. Still open: on run full_r10 scan_clk spreads over 97.7 ps at SS (62.3 at TT, 54.8 at FF) across the three trees against 80, down from 248 ps in full_r5, with the alignment on the scan_clk branches ahead of the muxes and the trees' mean arrivals padded to within 8 ps at the tree stage (see C2). On run full_r13 it is 103.0 ps at SS (75.8 at TT, 61.2 at FF)
+     - clock report of ``scripts/block_reports.py`` in shift at SS, TT and FF on the routed block. Still open: on run full_r10 scan_clk spreads over 97.7 ps at SS (62.3 at TT, 54.8 at FF) across the three trees against 80, down from 248 ps in full_r5, with the alignment on the scan_clk branches ahead of the muxes and the trees' mean arrivals padded to within 8 ps at the tree stage (see C2). On run full_r15 it is 80.1 ps at SS (55.5 at TT, 51.7 at FF), from the earliest core_clk register to the latest apb_clk register; 103.0 ps at SS on full_r13
    * - R10
      - A slice driven only by a registered tready held each beat for two handshakes, 2,048 beats a record.
      - high
@@ -77,17 +77,17 @@ The plan was reviewed before design work by working concrete cases through it. A
      - scan_clk insertion is the largest branch-plus-tree sum, and the branch to the cap_clk mux on the south edge cost about 206 ps at SS.
      - medium
      - The cap_clk branch is a buffered trunk, scan_clk takes the lowest west place, and all branches use the same buffer.
-     - the clock report in shift on the routed block of run full_r10 (``doc/reports.rst``): scan_clk insertion 413.7 ps at SS (worse edge), 310.4 at TT and 270.1 at FF, skew 97.7, 62.3 and 54.8 ps; the three branches are built from BUFx12f in SLVT on M5 to M7 and their tree-stage trace is in ``runs/closure.rst``. Still open on insertion and on skew at SS (397.9 and 103.0 ps on run full_r13)
+     - the clock report in shift on the routed block of run full_r10 (``doc/reports.rst``): scan_clk insertion 413.7 ps at SS (worse edge), 310.4 at TT and 270.1 at FF, skew 97.7, 62.3 and 54.8 ps; the three branches are built from BUFx12f in SLVT on M5 to M7 and their tree-stage trace is in ``runs/closure.rst``. Still open at SS: insertion 397.3 ps and skew 80.1 ps on run full_r15, latest at the apb_clk tree (397.9 and 103.0 ps on full_r13)
    * - C3
      - A gate one or two levels below the root loses 200 ps or more of the enable check, and free-to-gated paths lose common clock path.
      - medium
      - Gates are cloned per placement cluster, one level above their registers, in ICGx4.
-     - 1,033 clones in runs full_r9 and full_r10; core_clk setup at SS -89.5 ps after the tree in full_r5, +22.1 ps (full_r9) and +23.3 ps (full_r10) routed and extracted. The free registers arrived 39 ps before the gated ones in full_r9; full_r10 pads their subtree to the gated mean, and core_clk skew at SS fell from 105.3 to 85.8 ps (``runs/closure.rst``). On run full_r13 the tree stage found no subtree of free registers alone, padded none, and core_clk skew at SS is 103.0 ps with setup +18.7 ps
+     - 1,033 clones in runs full_r9 and full_r10; core_clk setup at SS -89.5 ps after the tree in full_r5, +22.1 ps (full_r9) and +23.3 ps (full_r10) routed and extracted. The free registers arrived 39 ps before the gated ones in full_r9; full_r10 pads their subtree to the gated mean, and core_clk skew at SS fell from 105.3 to 85.8 ps (``runs/closure.rst``). On run full_r13 the tree stage looked for such a subtree only among the root's own loads, found none under the root's single repeater, and core_clk skew at SS rose to 103.0 ps. From run full_r14 the stage searches each tree down to the highest subtrees with no gate (one subtree of 2,699 registers, 3 pads), and from full_r15 the tree stage builds each macro's gate clone as ICGx6p67DC: core_clk insertion 348.9 ps and skew 65.8 ps at SS, setup +20.6 ps
    * - C4
      - scan_in into cap-tree chain heads missed hold by 157 ps.
      - high
      - Every chain starts and ends in the core_clk tree beside the west scan pins, and the remaining scan port paths get hold buffers.
-     - chain ends in ``flow/scan.tcl`` and the shift hold repair stage. On run full_r10: sign-off slack passes in shift at SS, TT and FF, and the scan shift simulation of the final netlist passes. The own hold report, which also times scan_en as a shift input, found 20 SE pins beside the west scan pins 21.2 ps short at SS (20.8 at TT, 19.2 at FF). On run full_r11e the ECO stage adds two hold buffers on scan_en after routing, and the own hold report passes in shift at +35.1, +18.4 and +7.0 ps at SS, TT and FF, with the scan shift simulation passing on its final netlist. From run full_r13 the delivered shift constraints time scan_en themselves: sign-off slack passes in shift at every corner (+5.3 ps at FF), and the own hold report reads +32.0, +18.5 and +5.3 ps
+     - chain ends in ``flow/scan.tcl`` and the shift hold repair stage. On run full_r10: sign-off slack passes in shift at SS, TT and FF, and the scan shift simulation of the final netlist passes. The own hold report, which also times scan_en as a shift input, found 20 SE pins beside the west scan pins 21.2 ps short at SS (20.8 at TT, 19.2 at FF). On run full_r11e the ECO stage adds two hold buffers on scan_en after routing, and the own hold report passes in shift at +35.1, +18.4 and +7.0 ps at SS, TT and FF, with the scan shift simulation passing on its final netlist. From run full_r13 the delivered shift constraints time scan_en themselves: sign-off slack passes in shift at every corner (+5.3 ps at FF), and the own hold report reads +32.0, +18.5 and +5.3 ps; on run full_r15 it reads +28.3, +16.0 and +6.9 ps
    * - S1
      - A reset synchronizer's output fell asynchronously and reached clock-gate enables and SRAM write controls inside their setup window, so the kernel SRAM could lose a word.
      - high

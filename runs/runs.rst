@@ -198,6 +198,33 @@ Timing is setup at SS with the derates and uncertainty of ``constraints/wcp_func
      - 0
      - 0 (sign-off)
      - 19,517.0
+   * - the tree stage pads the free registers wherever they sit, from full_r13's scan database
+     - full_r14
+     - make gds views at ed79c6a from the tree stage on; own checks only
+     - +17.7 core_clk, extracted
+     - 0
+     - +7.4 at FF (own report, both modes)
+     - 0
+     - 0 (router)
+     -
+   * - ECO sizes the macro clock gates on full_r14's routed block
+     - full_r14e
+     - eco, final and views at 0f5b0fd; signoff run --record: 28 passed, routing failed on 4 Corner_Spacing/M2 markers
+     - +17.6 core_clk, extracted
+     - 0
+     - +7.4 (sign-off)
+     - 0
+     - 0 (router), 4 (sign-off)
+     - 19,469.2
+   * - the tree stage builds the macro clock gates as ICGx6p67DC, from full_r14's scan database
+     - full_r15
+     - make gds views at 8236c0c from the tree stage on
+     - +20.6 core_clk, extracted
+     - 0
+     - +6.9 at FF (own report, both modes)
+     - 0
+     - 0 (router)
+     - 19,480.1
    * - ECO on the routed block of full_r5
      - full_r5e
      - detailed routing of the ECO (failed, memory and 1.2 million violations)
@@ -210,4 +237,4 @@ Timing is setup at SS with the derates and uncertainty of ``constraints/wcp_func
 
 The development netlist is a throwaway top with the real ports, wrappers and macros and rough logic of its own. Its crossing and multiplier misses are its own and say nothing about the design. The full design's figures at ``full_r2`` are the repair log's after the LVT pass. The SLVT pass was stopped after 25 minutes without progress, so no ``place.odb`` was written.
 
-Records: ``pdn_m8_over_rows.rst``, ``floorplan_checks.rst``, ``full_design_first_pass.rst``, ``full_design_place.rst``, ``full_design_layout.rst``, ``full_design_route.rst`` (runs ``full_r5``, ``full_r5e``, ``full_r6`` and ``full_r7``), ``clock_structure.rst`` (runs ``full_r8a``, ``full_r8b`` and ``full_r9``), ``closure.rst`` (the sign-off of ``full_r9``, runs ``full_r10``, ``full_r10f``, ``eco_r10``, ``full_r11``, ``eco_r10b``, ``full_r11e``, the release run on ``full_r11e``, runs ``full_r12`` and ``full_r13``, and the release run on ``full_r13``). The detailed routing of ``full_r7`` was lost with its build folder before it ended.
+Records: ``pdn_m8_over_rows.rst``, ``floorplan_checks.rst``, ``full_design_first_pass.rst``, ``full_design_place.rst``, ``full_design_layout.rst``, ``full_design_route.rst`` (runs ``full_r5``, ``full_r5e``, ``full_r6`` and ``full_r7``), ``clock_structure.rst`` (runs ``full_r8a``, ``full_r8b`` and ``full_r9``), ``closure.rst`` (the sign-off of ``full_r9``, runs ``full_r10``, ``full_r10f``, ``eco_r10``, ``full_r11``, ``eco_r10b``, ``full_r11e``, the release run on ``full_r11e``, runs ``full_r12`` and ``full_r13``, the release run on ``full_r13``, and runs ``full_r14``, ``full_r14e`` and ``full_r15``). The detailed routing of ``full_r7`` was lost with its build folder before it ended.
