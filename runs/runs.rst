@@ -225,6 +225,15 @@ Timing is setup at SS with the derates and uncertainty of ``constraints/wcp_func
      - 0
      - 0 (router)
      - 19,480.1
+   * - release sign-off of e4419a2 on the layout of full_r15
+     - release_1.3
+     - signoff run --release with the lock compared: SIGNOFF PASS (30 checks, record 17 of 17)
+     - +20.6 core_clk, extracted
+     - 0
+     - +6.9 (sign-off)
+     - 0
+     - 0 (sign-off)
+     - 19,480.1
    * - ECO on the routed block of full_r5
      - full_r5e
      - detailed routing of the ECO (failed, memory and 1.2 million violations)
@@ -237,4 +246,4 @@ Timing is setup at SS with the derates and uncertainty of ``constraints/wcp_func
 
 The development netlist is a throwaway top with the real ports, wrappers and macros and rough logic of its own. Its crossing and multiplier misses are its own and say nothing about the design. The full design's figures at ``full_r2`` are the repair log's after the LVT pass. The SLVT pass was stopped after 25 minutes without progress, so no ``place.odb`` was written.
 
-Records: ``pdn_m8_over_rows.rst``, ``floorplan_checks.rst``, ``full_design_first_pass.rst``, ``full_design_place.rst``, ``full_design_layout.rst``, ``full_design_route.rst`` (runs ``full_r5``, ``full_r5e``, ``full_r6`` and ``full_r7``), ``clock_structure.rst`` (runs ``full_r8a``, ``full_r8b`` and ``full_r9``), ``closure.rst`` (the sign-off of ``full_r9``, runs ``full_r10``, ``full_r10f``, ``eco_r10``, ``full_r11``, ``eco_r10b``, ``full_r11e``, the release run on ``full_r11e``, runs ``full_r12`` and ``full_r13``, the release run on ``full_r13``, and runs ``full_r14``, ``full_r14e`` and ``full_r15``). The detailed routing of ``full_r7`` was lost with its build folder before it ended.
+Records: ``pdn_m8_over_rows.rst``, ``floorplan_checks.rst``, ``full_design_first_pass.rst``, ``full_design_place.rst``, ``full_design_layout.rst``, ``full_design_route.rst`` (runs ``full_r5``, ``full_r5e``, ``full_r6`` and ``full_r7``), ``clock_structure.rst`` (runs ``full_r8a``, ``full_r8b`` and ``full_r9``), ``closure.rst`` (the sign-off of ``full_r9``, runs ``full_r10``, ``full_r10f``, ``eco_r10``, ``full_r11``, ``eco_r10b``, ``full_r11e``, the release run on ``full_r11e``, runs ``full_r12`` and ``full_r13``, the release run on ``full_r13``, and runs ``full_r14``, ``full_r14e`` and ``full_r15``, and the release run on ``full_r15``). The detailed routing of ``full_r7`` was lost with its build folder before it ended.

@@ -6,13 +6,13 @@ Wiarton-WCP is the waveform capture and deconvolution processor of a laser pulse
 
 Routed block of run `full_r15`, drawn by `make layout-picture` (`flow/picture.py`) from its `final.def`: the nine SRAMs in dark grey with their soft pin channels in beige, cells coloured by unit (capture blue, correction green, forward transform orange, kernel multiply red, inverse transform purple, stitch teal, control olive), cells whose synthesized names carry no unit in grey, and the pins in red on the west, south and north edges. Taps, fill and decap are left out.
 
-The layout of run `full_r15` carries the RTL and constraints of commit d456871 and the flow of commit 8236c0c. Its tree stage pads the registers that no clock gate drives to the gated registers' mean arrival wherever the tree builder puts them, and builds each macro's clock gate as ICGx6p67DC. The last release is 1.2 (commit 15afb11, layout `full_r13`), listed under Releases.
+The layout of run `full_r15` carries the RTL and constraints of commit d456871 and the flow of commit 8236c0c. Its tree stage pads the registers that no clock gate drives to the gated registers' mean arrival wherever the tree builder puts them, and builds each macro's clock gate as ICGx6p67DC. The block is **signed off** on this layout as release 1.3 (commit e4419a2): `signoff run signoff/wcp.toml --release` ran in full on run `full_r15` (33 min at `-j 11`, with the lock compared) and ended in **SIGNOFF PASS**: 30 checks passed, record 17 of 17, and frozen, antenna, levels and faults had nothing to judge. No `wcp:` row stands in `signoff/pending`.
 - Run `full_r15` is `make gds views` at 8236c0c at `FLOW_THREADS=10`, restarted at the tree stage from the scan-stage database of run `full_r14`, whose inputs up to that stage are those of `full_r13` (1 h 34 min from the tree stage on). Global route had no overflow, and detailed routing ended with 0 violations.
-- **The own checks of `full_r15`:** hold passes at SS, TT and FF in both modes with `scan_en` timed. Floorplan-final passes. core_clk, cap_clk and apb_clk meet the insertion and skew targets at every corner. scan_clk insertion and skew at SS miss, as listed under open items, so the own clock report fails.
+- **The own checks of `full_r15`:** hold passes at SS, TT and FF in both modes with `scan_en` timed. Scan-sim, reset-x and floorplan-final pass. core_clk, cap_clk and apb_clk meet the insertion and skew targets at every corner. scan_clk insertion and skew at SS miss, as listed under open items, so the own clock report fails.
 
 ## Targets and results
 
-Figures of run `full_r15`. Sign-off figures are those of release 1.2 on `full_r13` (`runs/signoff.csv`) until `full_r15` is signed off. Own figures are from `scripts/block_reports.py` (the recipe of `make reports`) on its final database with extracted parasitics (`doc/reports.rst`). Short excerpts of its setup, hold and clock reports are in `runs/excerpts_full_r15.rst`.
+Figures of run `full_r15`. Sign-off figures are from its release run at e4419a2. `runs/signoff.csv` holds the record of `full_r13` (release 1.2), and that run's figures lie within its 2% band (record 17 of 17). Own figures are from `scripts/block_reports.py` (the recipe of `make reports`) on its final database with extracted parasitics (`doc/reports.rst`). Short excerpts of its setup, hold and clock reports are in `runs/excerpts_full_r15.rst`.
 
 | target | specification | measured | source |
 |---|---|---|---|
@@ -21,19 +21,19 @@ Figures of run `full_r15`. Sign-off figures are those of release 1.2 on `full_r1
 | cells | about 50,000 (limit 150,000 synthesized) | 119,087 synthesized at TAPS 3; 125,136 routed without taps and fill | sign-off size; own cell report |
 | standard-cell area | about 10,000 um2 planned | 19,480.1 um2 routed, 695.7 um2 of it hold buffers | own cell and hold reports |
 | utilization | 53% in a 1.5:1 core | 53.6%; core 278.64 x 185.76 um, die 282.96 x 190.08 um = 53,785 um2 against the goal of 54,000 | `make floorplan-final` recipe, sign-off goals |
-| setup at SS, core_clk 888.9 ps | WNS 0 | +20.6 ps, extracted (finish stage) | flow's final timing report |
-| hold at SS, TT and FF, both modes | slack at least 0 | own report: func and shift +28.3, +16.0, +6.9 ps at SS, TT, FF, `scan_en` timed in shift as delivered | own hold report |
+| setup at SS, core_clk 888.9 ps | WNS 0 | +20.6 ps, extracted; hold +6.9 ps at FF | sign-off slack |
+| hold at SS, TT and FF, both modes | slack at least 0 | sign-off slack passes in both modes at every corner, `scan_en` timed in shift as delivered; own report: func and shift +28.3, +16.0, +6.9 ps at SS, TT, FF, `scan_en` timed in shift as delivered | sign-off slack; own hold report |
 | hold buffers | under 10% of standard-cell area | 3.57% (6,817 cells) | own hold report |
 | skew, each domain, SS | at most 80 ps | core_clk 65.8, cap_clk 27.4, apb_clk 3.7 ps; scan_clk over the three trees 80.1 ps | own clock report |
 | insertion delay, SS | at most 350 ps | core_clk 348.9 ps, cap_clk 214.7, apb_clk 108.4 ps; scan_clk 397.3 ps | own clock report |
-| clock slew | at most 60 ps at TT | 54.5 ps at TT and 65.0 ps at SS over all sinks, the 13 SRAM clock pins included | own clock report |
+| clock slew | at most 60 ps at TT | 54.5 ps over the register clock pins (sign-off); 54.5 ps at TT and 65.0 ps at SS over all sinks, the 13 SRAM clock pins included (own clock report) | sign-off clocks; own clock report |
 | port skew | 5% of the period | met for every clock | sign-off clocks |
 | SLVT share | at most 28% of cells | 1.58% | own cell report |
 | routing | no overflow, no DRC marker | no global-route overflow, 0 violations after detailed routing; sign-off routing and drc find nothing (the DRC deck ran on 116 of 580 windows) | flow; sign-off routing and drc |
 | LVS | clean | passes (ASAP7 has no LVS deck: the GDS's metal and vias traced to the cells' pins) | sign-off lvs |
-| power and IR drop | drop at most 3% | 75.6 mW on the bench workload; 1.77% drop (12.4 mV) | sign-off power and ir |
+| power and IR drop | drop at most 3% | 75.9 mW on the bench workload; 1.77% drop (12.4 mV) | sign-off power and ir |
 | slew and port buffers | sign-off electrical | every item met | sign-off electrical |
-| scan | 16 chains within 5% | 16 chains of 1,322 to 1,323 flops; every chain shifts 2,662 pattern bits without a mismatch on the final netlist of `full_r13`, and scan_out stays low with scan_mode low | `make scan-sim` recipe |
+| scan | 16 chains within 5% | 16 chains of 1,322 to 1,323 flops; every chain shifts 2,662 pattern bits without a mismatch on the final netlist of `full_r15`, and scan_out stays low with scan_mode low | `make scan-sim` recipe |
 | mutants | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 in control (one survivor listed below) | sign-off mutants |
 | coverage | 90% lines and branches | 100% lines, 99.5% branches after three written exclusions | sign-off coverage |
 | no unknown control output after reset | four-state simulation | passes | `make reset-x` |
@@ -85,7 +85,8 @@ Each flow stage saves a database and is rebuilt only when the content of its inp
 
 ## Releases
 
-- **Release 1.2** is commit 15afb11. `signoff run signoff/wcp.toml --release` passed on its layout, run `full_r13`, with the lock compared and `runs/signoff.csv` as recorded from that layout (record 17 of 17). Its views are those in `views/`. The open items above stand in this release: the own clock insertion and skew targets. The run is recorded in `runs/closure.rst`.
+- **Release 1.3** is commit e4419a2. `signoff run signoff/wcp.toml --release` passed on its layout, run `full_r15`, with the lock compared, and its figures lie within 2% of `runs/signoff.csv` as recorded from `full_r13` (record 17 of 17). Its views are those in `views/`. In this release core_clk meets the insertion and skew targets at SS (348.9 and 65.8 ps, from 357.2 and 103.0 ps in release 1.2), and scan_clk reads 397.3 and 80.1 ps (397.9 and 103.0 ps in release 1.2), which stand as open items. The run is recorded in `runs/closure.rst`.
+- **Release 1.2** is commit 15afb11. `signoff run signoff/wcp.toml --release` passed on its layout, run `full_r13`, with the lock compared and `runs/signoff.csv` as recorded from that layout (record 17 of 17). Its views are those of `views/` at that commit. Its own clock figures at SS were core_clk 357.2 and 103.0 ps, scan_clk 397.9 and 103.0 ps, since the tree stage found no subtree of free registers to pad. The run is recorded in `runs/closure.rst`.
 - **Release 1.1** is commit 865ddf2. `signoff run signoff/wcp.toml --release` passed on its layout, run `full_r11e`, with the lock compared and `runs/signoff.csv` as recorded from that layout (record 17 of 17). Its views are those of `views/` at that commit. In this release the four record registers have no reset, a trigger that meets a `DISARM` counts in `MISSED`, and the delivered shift constraints hold `scan_en` at 1, which leaves the registers behind the clock gates untimed by any STA that reads them. Its own clock figures at SS were core_clk 359.5 and 85.8 ps, scan_clk 413.7 and 97.7 ps. The run is recorded in `runs/closure.rst`.
 - **Release 1.0** is commit 98183c7, signed off the same way on run `full_r10f`. `make signoff` from an empty build folder in a fresh clone of that commit (run `full_r11`) reproduced its figures, and its record check matched all 17 items. In that release, shift hold with `scan_en` timed and the ECO stage's router were still open as well.
 
