@@ -22,7 +22,7 @@ Figures of run `full_r15`. Sign-off figures are from its release run at e4419a2.
 | standard-cell area | about 10,000 um2 planned | 19,480.1 um2 routed, 695.7 um2 of it hold buffers | own cell and hold reports |
 | utilization | 53% in a 1.5:1 core | 53.6%; core 278.64 x 185.76 um, die 282.96 x 190.08 um = 53,785 um2 against the goal of 54,000 | `make floorplan-final` recipe, sign-off goals |
 | setup at SS, core_clk 888.9 ps | WNS 0 | +20.6 ps, extracted; hold +6.9 ps at FF | sign-off slack |
-| hold at SS, TT and FF, both modes | slack at least 0 | sign-off slack passes in both modes at every corner, `scan_en` timed in shift as delivered; own report: func and shift +28.3, +16.0, +6.9 ps at SS, TT, FF, `scan_en` timed in shift as delivered | sign-off slack; own hold report |
+| hold at SS, TT and FF, both modes | slack at least 0 | sign-off slack passes in both modes at every corner, `scan_en` timed in shift as delivered; own report: func and shift +28.3, +16.0, +6.9 ps at SS, TT, FF | sign-off slack; own hold report |
 | hold buffers | under 10% of standard-cell area | 3.57% (6,817 cells) | own hold report |
 | skew, each domain, SS | at most 80 ps | core_clk 65.8, cap_clk 27.4, apb_clk 3.7 ps; scan_clk over the three trees 80.1 ps | own clock report |
 | insertion delay, SS | at most 350 ps | core_clk 348.9 ps, cap_clk 214.7, apb_clk 108.4 ps; scan_clk 397.3 ps | own clock report |
